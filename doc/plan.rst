@@ -10,8 +10,8 @@ its own clock (``reg_clk``, 4 ns, asynchronous) sits on the north edge and the
 test pins on the south edge. The block is flat, in ASAP7, with 16 single-port
 SRAM macros, memory BIST and full scan.
 
-Ports, registers and their outcomes are given in the interface specification
-(doc/interface.rst). This document gives the algorithm, the stores, the frame
+Ports, registers and their outcomes are given in the interface specification.
+This document gives the algorithm, the stores, the frame
 timing, the latency, the clocking and the floorplan.
 
 Algorithm in fixed point
@@ -19,8 +19,7 @@ Algorithm in fixed point
 
 Every value below is an integer. ``>>`` is a shift toward minus infinity
 (arithmetic for signed values), ``|x|`` the absolute value and
-``clip(x, lo, hi)`` saturation. The reference model (model/demosaic_model.py)
-implements exactly these formulas, and the RTL is bit-exact against it.
+``clip(x, lo, hi)`` saturation. The reference model implements exactly these formulas, and the RTL is bit-exact against it.
 
 Sites and mirroring
 ~~~~~~~~~~~~~~~~~~~
@@ -47,7 +46,7 @@ Weight reciprocal
 position and a 16-entry table::
 
     n    = floor(log2(x))                      # 3..13
-    i    = (x >> (n - 4)) & 15                 # four bits below the leading one
+    i    = (x << 1 >> (n - 3)) & 15            # four bits below the leading one
     w    = WTAB[i] >> (n - 3)                  # 13-bit weight
     WTAB[i] = floor(2^17 / (16 + i + 0.5))     # 7943 .. 4161
 
@@ -121,7 +120,9 @@ large ones are kept in steps of 3, so no value is off by more than 1::
 
 The first pass emits the code, and the second pass decodes every difference it
 reads, whether it comes from the store or from the current first-pass row. The
-round trip of every value in -4095..4095 is within 1 and is idempotent.
+round trip of every value in -4095..4095 is within 1 and is idempotent. The
+largest positive code decodes to 4094, so R = 4095 over G = 0 rebuilds as
+4094.
 
 Second pass
 ~~~~~~~~~~~
@@ -129,11 +130,12 @@ Second pass
 The second pass at output site (y, x) reads a 5x5 window of first-pass green
 ``Q(dy,dx)`` and decoded differences ``C(dy,dx)`` at mirrored positions. Rows
 y-2 and y-1 hold differences already refined by the second pass (written back
-to the store), rows y, y+1 and y+2 hold first-pass values. Where mirroring
-maps a row above onto a row below, or the reverse, the value is the one that
-the store holds for that row at that time: at the top of a frame rows -2 and
--1 read first-pass rows 2 and 1, at the bottom rows H and H+1 read refined
-rows H-2 and H-3.
+to the store), rows y, y+1 and y+2 hold first-pass values. After mirroring,
+a window row whose source row lies above the center reads the refined value
+and every other row the first-pass value, which is what the store holds at
+that time. At the top of a frame rows -2 and -1 read first-pass rows 2 and 1.
+At the bottom, for y = H-1 rows H and H+1 read refined rows H-2 and H-3, and
+for y = H-2 row H reads row H-2 itself, first-pass.
 
 Rows y and y±2 carry the own plane of row y, rows y±1 the other plane. For
 each of N, S, E and W (always four, whatever ``DIRECTIONS`` is)::
@@ -247,9 +249,13 @@ frame was carrying.
 After an error, pixels are ignored until the next start of frame. An output
 row that has already begun is completed at the output with filler pixels
 (``rgb_data`` = 0, ``rgb_valid`` = 1) at one per cycle, the last one with
-``rgb_eol``, so the marker protocol toward color correction holds. The filler
-starts 36 cycles after the edge that sampled the erroneous pixel, after every
-pixel that was already in the pipeline. Rows that had not begun are not sent.
+``rgb_eol``, so the marker protocol toward color correction holds. The erroneous
+pixel's slot is not taken, nor any internal slot at or after its edge. Every
+slot before it completes normally, and the filler starts 36 cycles after the
+edge that sampled the erroneous pixel, after the last of those pixels. For an
+error k cycles after an end of line (k <= 4), the first slot not taken is
+column W+k-1 of that row. Output rows that had sent no pixel are not sent,
+including rows of an earlier frame that the abandoned one was carrying.
 A new frame's first output pixel comes at least 4(W+8)+40 cycles after its
 start of frame, which is after the filler ends for every width that the frame
 before could have had, except a new frame narrower than a quarter of the old

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it, working concrete cases through it. A second
+set of cases (S1 to S4) came later from a reading of the plan and the
+requirements. Each row gives the failing case, its severity, the fix now in
+the specification and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A green site's difference averaged its neighbors' first-pass
+       differences and needed raw column j+3. With RGGB and W = 128 one pixel
+       completed two second-pass windows and the next none, so the latency
+       alternated between 36 and 37 with column parity.
+     - high
+     - The green-site difference is formed inside the first pass from its own
+       window, so every site depends on raw columns up to its own plus two.
+     - bench asserts the latency of every pixel (``test=gaps`` with random
+       gaps, ``test=workload``); ``FIGURE latency_cycles`` against the goal
+   * - R2
+     - Pair k of the raw store was read when pixel 2k arrived, one cycle too
+       late for the window, giving a latency of 37.
+     - high
+     - Pair k is read one pixel ahead, at the slot of column 2k-1. The write
+       of pair k-1 falls in another bank.
+     - same latency assertion; bank-conflict assertion in the raw store
+   * - R3
+     - A self-timed flush after each frame needed a vertical blanking that the
+       requirements do not give, so a source at the stated 8 blanking cycles
+       lost every second frame.
+     - high
+     - The last four rows of a frame are carried by the first four rows of the
+       next. Stages switch configuration per row, and FLUSH empties a frame
+       that no other follows.
+     - ``test=workload`` (back to back at exactly 8 cycles, W = 128 and
+       2,048, H = 8); ``test=flush`` (FLUSH at the end, width change with
+       and without FLUSH)
+   * - R4
+     - After ``rst_n`` alone, a start of frame before the configuration
+       returned ran at the reset width and was lost.
+     - high
+     - The core ignores start of frame until the first configuration capture
+       after reset. The interface specification gives that cycle count.
+     - ``test=regs`` (start of frame in each cycle around the first capture)
+   * - R5
+     - A start of frame between the width write and the phase write ran a
+       frame with a torn configuration.
+     - medium
+     - Staging registers and COMMIT. Status shows the commit in use.
+     - ``test=regs`` (start of frame between the writes of a new set)
+   * - R6
+     - A status read right after BIST start returned the previous run's
+       result, so a stuck bit in the new run could read as pass.
+     - medium
+     - START clears DONE and the fail bits and sets BUSY at once. BIST fields
+       are taken only from status words that echo the current start's
+       sequence bit.
+     - ``test=bist`` and ``test=bist_stuck`` (status read in every
+       ``reg_clk`` cycle, two runs back to back)
+   * - R7
+     - A BIST start pending across ``rst_n`` either ran after reset or was
+       dropped, depending on the cycle.
+     - medium
+     - The register domain sees a synchronized core reset, withdraws a
+       pending start and does not acknowledge a BIST write during it.
+     - ``test=resets`` (``rst_n`` in each cycle of the start transfer)
+   * - R8
+     - Differences stored at half resolution lost one LSB on every odd
+       difference, always downward (red 1,001 on green 1,000 came out 1,000).
+     - medium
+     - A companded 12-bit code, exact from -1024 to 1023 and in steps of 3
+       beyond.
+     - model unit test over all 8,191 differences; flat fields of odd small
+       differences and saturated colors in ``test=gaps``
+   * - R9
+     - In the color-difference store the two macros of a bank cannot face each
+       other across a channel, and a channel per bank does not fit.
+     - medium
+     - Two pairs of macro columns, each pair facing one channel that serves
+       two banks.
+     - placement run: channel utilization and congestion map, recorded in
+       runs/
+   * - R10
+     - 15 um channels and a 15 um west strip left rows under 14 um after the
+       halos, which get no taps.
+     - medium
+     - 18 um channels and a 16 um west strip with explicit 2 um halos.
+     - floorplan check in CI (rows beside macros at least 14 um) and the
+       early sign-off run on the placed layout
+   * - R11
+     - Sized without scan, the die left a 12.6 um corridor north of the
+       color-difference store, under the tap width.
+     - medium
+     - The outline is sized from the netlist with scan flops at their scan
+       size. A corridor under 14 um plus halo is blocked for placement.
+     - floorplan check and the floorplan note at RTL freeze
+   * - S1
+     - BIST between two frames overwrote the stores while the last four rows
+       of the earlier frame waited in them, and the next frame emitted March
+       data as those rows.
+     - high
+     - A BIST start drops the pending rows, as ``rst_n`` does. The
+       specification says those rows are lost.
+     - ``test=bist`` (BIST between two frames of equal width, and before a
+       FLUSH)
+   * - S2
+     - After a reset of one domain alone, the BIST sequence bit could match a
+       status word of the old run and report a false result.
+     - high
+     - After either reset the register side waits for a status word sent
+       after the reset and starts with the inverse of its echoed bit. START
+       is not acknowledged before then.
+     - ``test=resets`` (each reset alone after an odd number of runs, then a
+       run)
+   * - S3
+     - A frame with a short line could not be abandoned at an output row
+       boundary without either missing the next start of frame or leaving a
+       row without end of line.
+     - medium
+     - The output completes a row that has begun with filler pixels up to
+       ``rgb_eol`` while the next frame is accepted.
+     - ``test=errors`` (short line at W = 2,048 followed 8 cycles later by a
+       start of frame)
+   * - S4
+     - FLUSH was acknowledged while the core was in reset, and a held request
+       could later cost a good frame.
+     - medium
+     - FLUSH has its own four-phase handshake. A core reset withdraws it, and
+       the write is not acknowledged while the core is in reset. The core
+       takes it only while no frame is being received.
+     - ``test=resets`` (``rst_n`` in each cycle of the FLUSH transfer)
+
+The review found no fault in the pins per edge, the macro clock-to-output into
+the capture registers, the port delays, the wires across the stores on M5 to
+M7, the March C- cycle count, the scan capacity or the routing tracks over the
+macros. The static IR drop had no figures to test against and stays open until
+the first power run.
