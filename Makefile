@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD   ?= build
+THREADS ?= 4
+CONFIG  := signoff/demosaic.toml
+
+# TOOL COMMANDS AND FLOW STAGES
+include tools/tools.mk
+include flow/flow.mk
+include tests/cases.mk
+
+.PHONY: all model-test bench early check-floorplan ci signoff clean
+
+all: place
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(BUILD)/flow/place.def
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+
+check-floorplan: $(BUILD)/flow/place.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl
+
+ci: model-test bench place equiv early check-floorplan
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic
+
+clean:
+	rm -rf $(BUILD)/*

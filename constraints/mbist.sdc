@@ -1,0 +1,2 @@
+set sdc_mode mbist
+source constraints/demosaic.sdc

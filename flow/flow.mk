@@ -1,0 +1,51 @@
+# Synthesis, floorplan and placement of demosaic, each redone only when the
+# content of its inputs changes.
+
+BUILD      ?= build
+DIRECTIONS ?= 8
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
+
+# The file list follows design.json once it exists.
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+
+SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/demosaic.sdc tools/tools.mk
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl flow/common.tcl constraints/mbist.sdc
+
+.PHONY: synth floorplan place FORCE
+
+synth: $(SYNTH_DIR)/demosaic.v
+floorplan: $(FLOW_DIR)/floorplan.def
+place: $(FLOW_DIR)/place.def
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of its inputs (and the settings
+# given on make's command line) change, so its date moves with the content.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),DIRECTIONS=$(DIRECTIONS))
+
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/demosaic.v FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),)
+
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.def FORCE
+	$(call write_stamp,$(PLACE_INPUTS),)
+
+# STAGES
+$(SYNTH_DIR)/demosaic.v: $(SYNTH_DIR)/inputs.sha
+	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(DIRECTIONS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/counts.txt
+
+$(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.odb &: $(FLOW_DIR)/floorplan.sha
+	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+
+$(FLOW_DIR)/place.def $(FLOW_DIR)/place.odb &: $(FLOW_DIR)/place.sha
+	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+
+FORCE:
