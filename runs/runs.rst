@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the SS corner in the
+functional mode unless the record says otherwise. Figures of later stages are
+left empty where the run stopped earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-d8
+     - d2b0d17
+     - synthesis
+     - 0 (estimate)
+     - 0 (estimate)
+     -
+     -
+     -
+     - 19,074 (cells)
+     - synth-d8
