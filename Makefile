@@ -8,7 +8,8 @@ CONFIG  := signoff/demosaic.toml
 # TOOL COMMANDS AND FLOW STAGES
 include tools/tools.mk
 include flow/flow.mk
-include tests/cases.mk
+include scripts/checks.mk
+-include tests/cases.mk
 
 .PHONY: all model-test bench early check-floorplan ci signoff clean
 

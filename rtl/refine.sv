@@ -96,8 +96,10 @@ module refine (
   logic signed [13:0] other_east;
   logic signed [13:0] other_west;
 
-  assign other_east = diff_at(-1, 1) + diff_at(1, 1);
-  assign other_west = diff_at(-1, -1) + diff_at(1, -1);
+  always_comb begin
+    other_east = diff_at(-1, 1) + diff_at(1, 1);
+    other_west = diff_at(-1, -1) + diff_at(1, -1);
+  end
 
   always_ff @(posedge clk) begin
     near_1[0] <= distance(green_at(0, 0), green_at(-1, 0));
