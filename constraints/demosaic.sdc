@@ -90,10 +90,11 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[11]}]
 set_output_delay {*}$reg_outside -max 2500 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {mbist_done mbist_fail}]
 
-if {$sdc_mode ne "shift"} {
-  # Scan inputs reach only the SI pins of the first flop of each chain, which
-  # scan_en deselects outside shift. The 2.5 ns budget is judged in shift, and
-  # hold stays timed here.
+# Scan inputs reach only the SI pins of the first flop of each chain, which
+# scan_en deselects outside shift. The 2.5 ns budget is judged in shift, and
+# hold stays timed here. The netlist from synthesis has no chains yet, and
+# there the exception would match nothing.
+if {$sdc_mode ne "shift" && [llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0} {
   set_false_path -setup -from [get_ports scan_in*]
 }
 
@@ -113,10 +114,11 @@ set_false_path -hold -from $reg_registers -to $core_registers
 
 # ASYNCHRONOUS RESETS
 # Each reset pin is referred to the clock of its synchronizer so that the
-# first stage is not left unconstrained. reg_rst_n keeps the register port's
-# budget and gets the rest of a reg_clk period on chip.
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock reg_clk 2000 [get_ports reg_rst_n]
+# first stage is not left unconstrained. reg_rst_n is a register port pin and
+# keeps that port's window (0 to 2.0 ns).
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$reg_outside -max 2000 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 # Both pins go straight into two-flop synchronizers and are asynchronous to
 # every clock, so the path to the first stage only needs a bound that keeps
 # the wire short, and no hold check applies.

@@ -11,13 +11,14 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/demosaic.sdc tools/tools.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
-PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl flow/common.tcl constraints/mbist.sdc
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place place-reports FORCE
 
 synth: $(SYNTH_DIR)/demosaic.v
 floorplan: $(FLOW_DIR)/floorplan.def
 place: $(FLOW_DIR)/place.def
+place-reports: $(FLOW_DIR)/place_func.txt $(FLOW_DIR)/place_mbist.txt $(FLOW_DIR)/place_shift.txt $(FLOW_DIR)/place.png
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its inputs (and the settings
@@ -47,5 +48,14 @@ $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.odb &: $(FLOW_DIR)/floorplan.sha
 
 $(FLOW_DIR)/place.def $(FLOW_DIR)/place.odb &: $(FLOW_DIR)/place.sha
 	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+
+# Timing of the placed design by mode, with a global route for congestion in
+# the functional one, and a picture.
+$(FLOW_DIR)/place_%.txt: $(FLOW_DIR)/place.def flow/report.tcl constraints/%.sdc constraints/demosaic.sdc
+	MODE=$* BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/report_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/report_$*.log; exit 1; }
+	@head -3 $@
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
+	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 FORCE:

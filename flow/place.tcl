@@ -1,0 +1,106 @@
+source flow/common.tcl
+
+read_libraries
+read_db $flow_dir/floorplan.odb
+read_mode_sdc func
+set_wire_values
+set_dont_use $DONT_USE_CELLS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FIRST PLACEMENT
+# A quick spread without timing, only to give the flops places for stitching.
+global_placement -skip_io -density $PLACE_DENSITY
+
+# SCAN CHAINS AND PINS
+source flow/scan_stitch.tcl
+place_design_pins
+
+# SCAN ENABLE TREE
+# scan_en is held low in the functional modes, where repair does not see its
+# load and would take its buffers out. Its pins are split by location into
+# groups of SCAN_ENABLE_LEAF_FANOUT, each driven by a buffer at the group's
+# centre, and the buffers again the same way, until one level fits on the
+# port. The tree is built on the first placement, moves with its loads in the
+# second, and is kept out of repair.
+proc split_by_location {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set pins [lsort -integer -index $index $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [concat [split_by_location [lrange $pins 0 [expr {$half - 1}]] $size] [split_by_location [lrange $pins $half end] $size]]
+}
+
+proc buffer_level {pins master level} {
+  global block SCAN_ENABLE_LEAF_FANOUT
+  set drivers {}
+  set group_index 0
+  foreach group [split_by_location $pins $SCAN_ENABLE_LEAF_FANOUT] {
+    set name "scan_en_buffer_${level}_$group_index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign $pin iterm pin_x pin_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::scan_enable_tree $buffer $net
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr group_index
+  }
+  return $drivers
+}
+
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set pins {}
+foreach iterm [$scan_enable_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list $iterm $x $y]
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set scan_enable_tree {}
+set level 0
+while {[llength $pins] > $SCAN_ENABLE_LEAF_FANOUT} {
+  set pins [buffer_level $pins $buffer_master $level]
+  incr level
+}
+foreach pin $pins {
+  [lindex $pin 0] connect $scan_enable_net
+}
+foreach object $scan_enable_tree {
+  $object setDoNotTouch 1
+}
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# CONSTRAINTS
+# The chains are stitched, so every flop input now has a driver.
+check_constraints func
+
+save_stage place

@@ -1,0 +1,326 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+# DEF orientations of R0 and MY
+ALLOWED_ORIENTATIONS = {"N", "FN"}
+LAST_SIGNAL_LAYER = 7
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*(;#.*)?$", line)
+        if not match or match.group(2).startswith("["):
+            continue
+        value = match.group(2).strip()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_cells(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                cells[name] = {"class": "", "size": (0.0, 0.0), "outputs": set(), "inputs": set()}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                kind = "outputs" if words[1] == "OUTPUT" else "inputs"
+                cells[name][kind].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return cells
+
+
+def def_statements(text, section):
+    match = re.search(r"^%s\b.*?;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [statement.split() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.findall(r"-?\d+", re.search(r"DIEAREA(.*?);", text).group(1))]
+    design["die"] = (min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2]))
+
+    for match in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, step = int(match.group(3)), int(match.group(4)), int(match.group(5)), int(match.group(7))
+        design["rows"].append((match.group(1), match.group(2), x, y, count * step))
+
+    for words in def_statements(text, "COMPONENTS"):
+        name, master = words[1], words[2]
+        status, location, orientation = None, None, None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                status = word
+                location = (int(words[index + 2]), int(words[index + 3]))
+                orientation = words[index + 5]
+        design["components"][name] = {"master": master, "status": status, "location": location, "orientation": orientation}
+
+    for words in def_statements(text, "PINS"):
+        pin = {"name": words[1], "net": words[words.index("NET") + 1], "layers": [], "location": None, "direction": None, "box": None}
+        if "DIRECTION" in words:
+            pin["direction"] = words[words.index("DIRECTION") + 1]
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                pin["layers"].append(words[index + 1])
+                pin["box"] = [int(words[index + offset]) for offset in (3, 4, 7, 8)]
+            if word in ("PLACED", "FIXED"):
+                pin["location"] = (int(words[index + 2]), int(words[index + 3]))
+        design["pins"][pin["name"]] = pin
+
+    for words in def_statements(text, "NETS"):
+        connections = []
+        layers = set()
+        index = 2
+        while index < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        for index in range(index, len(words) - 1):
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layers.add(words[index + 1])
+        design["nets"][words[1]] = {"connections": connections, "layers": layers}
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.faults = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.faults.append(message)
+        return condition
+
+
+def layer_number(name):
+    return int(re.sub(r"\D", "", name))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    lef_files = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in settings["VT_FLAVORS"]]
+    lef_files += [os.path.join(lef_dir, macro + ".lef") for macro in settings["MACRO_MASTERS"]]
+    cells = read_lef_cells(lef_files)
+    design = read_def(args.def_file)
+    units = design["units"]
+    checker = Checker()
+    figures = []
+
+    # OUTLINE AND UTILIZATION
+    die_left, die_bottom, die_right, die_top = design["die"]
+    die_width = (die_right - die_left) / units
+    die_height = (die_top - die_bottom) / units
+    aspect = float(settings["CORE_ASPECT_RATIO"])
+    checker.check(abs(die_width / die_height - aspect) < 0.001, "die %.3f x %.3f um is not %g:1" % (die_width, die_height, aspect))
+    core_left = min(row[2] for row in design["rows"])
+    core_bottom = min(row[3] for row in design["rows"])
+    core_right = max(row[2] + row[4] for row in design["rows"])
+    row_height = cells[settings["TAP_CELL_NAME"]]["size"][1] * units
+    core_top = max(row[3] for row in design["rows"]) + row_height
+    core_area = (core_right - core_left) * (core_top - core_bottom) / units ** 2
+
+    placed_area = 0.0
+    macros = {}
+    standard_cells = 0
+    slvt_cells = 0
+    for name, component in design["components"].items():
+        cell = cells.get(component["master"])
+        if not checker.check(cell is not None, "%s: master %s has no view" % (name, component["master"])):
+            continue
+        if not checker.check(component["location"] is not None, "%s is not placed" % name):
+            continue
+        width, height = cell["size"]
+        placed_area += width * height
+        if cell["class"].startswith("BLOCK"):
+            macros[name] = component
+        elif "WELLTAP" not in cell["class"] and "ENDCAP" not in cell["class"]:
+            standard_cells += 1
+            slvt_cells += component["master"].endswith("_SL")
+    utilization = 100.0 * placed_area / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    # The outline is sized for the target. Placement repair may add a little,
+    # the clock tree comes later.
+    checker.check(target - 1.0 <= utilization <= target + 3.0, "utilization %.2f%% is not within %g-%g%%" % (utilization, target - 1, target + 3))
+    figures.append("die %.3f x %.3f um, core %.1f um2, utilization %.2f%%" % (die_width, die_height, core_area, utilization))
+
+    slvt_share = slvt_cells / max(standard_cells, 1)
+    checker.check(slvt_share <= float(settings["SLVT_SHARE_MAX"]), "SLVT share %.3f over %s" % (slvt_share, settings["SLVT_SHARE_MAX"]))
+    figures.append("SLVT %d of %d cells (%.1f%%)" % (slvt_cells, standard_cells, 100 * slvt_share))
+
+    # MACROS AND KEEP-OUTS
+    checker.check(len(macros) == 16, "%d macros, 16 expected" % len(macros))
+    halo = float(settings["MACRO_HALO"]) * units
+    boxes = {}
+    for name, component in macros.items():
+        checker.check(component["orientation"] in ALLOWED_ORIENTATIONS, "macro %s is placed %s" % (name, component["orientation"]))
+        checker.check(component["status"] == "FIXED", "macro %s is not fixed" % name)
+        width, height = cells[component["master"]]["size"]
+        x, y = component["location"]
+        if component["orientation"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x, y, x + width * units, y + height * units)
+        checker.check(x >= core_left and y >= core_bottom and boxes[name][2] <= core_right and boxes[name][3] <= core_top, "macro %s leaves the core" % name)
+    for name, component in design["components"].items():
+        if name in macros or component["location"] is None or component["master"] not in cells:
+            continue
+        width, height = cells[component["master"]]["size"]
+        x, y = component["location"]
+        right, top = x + width * units, y + height * units
+        for macro, (left, bottom, macro_right, macro_top) in boxes.items():
+            if x < macro_right + halo and right > left - halo and y < macro_top + halo and top > bottom - halo:
+                checker.check(False, "%s lies within the halo of %s" % (name, macro))
+    for row in design["rows"]:
+        checker.check(row[4] / units >= float(settings["MIN_ROW_WIDTH"]) - 1e-6, "row %s is %.3f um wide" % (row[0], row[4] / units))
+    figures.append("%d macros, %d row pieces, narrowest %.2f um" % (len(macros), len(design["rows"]), min(row[4] for row in design["rows"]) / units))
+
+    # PINS
+    edges = [
+        ("left", ["pix_*"], settings["PIN_LAYERS_WEST_EAST"]),
+        ("right", ["rgb_*"], settings["PIN_LAYERS_WEST_EAST"]),
+        ("top", ["reg_*"], settings["PIN_LAYERS_NORTH_SOUTH"]),
+        ("bottom", ["clk", "rst_n", "test_mode", "scan_*", "mbist_*"], settings["PIN_LAYERS_NORTH_SOUTH"]),
+    ]
+    for name, pin in design["pins"].items():
+        if pin["net"] in ("VDD", "VSS"):
+            continue
+        rule = [edge for edge in edges if any(fnmatch.fnmatchcase(name, pattern) for pattern in edge[1])]
+        if not checker.check(len(rule) == 1 and pin["location"] is not None, "pin %s has no edge or place" % name):
+            continue
+        edge, patterns, layers = rule[0]
+        x, y = pin["location"]
+        left, bottom, right, top = pin["box"]
+        side = {"left": x + left == die_left, "right": x + right == die_right, "bottom": y + bottom == die_bottom, "top": y + top == die_top}
+        checker.check(side[edge], "pin %s is not on the %s edge" % (name, edge))
+        checker.check(all(layer in layers for layer in pin["layers"]), "pin %s is on %s" % (name, " ".join(pin["layers"])))
+
+    # ROUTING LAYERS
+    bottom_layer = layer_number(settings["MIN_ROUTING_LAYER"])
+    top_layer = layer_number(settings["MAX_ROUTING_LAYER"])
+    checker.check(1 <= bottom_layer <= top_layer <= LAST_SIGNAL_LAYER, "signal layers %s-%s" % (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]))
+    for name, net in design["nets"].items():
+        high = [layer for layer in net["layers"] if layer.startswith("M") and layer_number(layer) > LAST_SIGNAL_LAYER]
+        checker.check(not high, "net %s is routed on %s" % (name, " ".join(high)))
+
+    # SCAN CHAINS
+    driver_of_net = {}
+    loads_of_net = {}
+    net_of_pin = {}
+    for net_name, net in design["nets"].items():
+        for component, pin in net["connections"]:
+            net_of_pin[(component, pin)] = net_name
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver_of_net[net_name] = ("PIN", pin)
+                continue
+            master = design["components"][component]["master"]
+            if pin in cells[master]["outputs"]:
+                driver_of_net[net_name] = (component, pin)
+            else:
+                loads_of_net.setdefault(net_name, []).append((component, pin))
+
+    def source_port(net_name):
+        for _ in range(64):
+            driver = driver_of_net.get(net_name)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            master = design["components"][driver[0]]["master"]
+            source = "CLK" if master.startswith("ICG") else sorted(cells[master]["inputs"])[0]
+            net_name = net_of_pin.get((driver[0], source))
+        return None
+
+    # Placement repair may have put buffers or pairs of inverters between two
+    # flops of a chain.
+    def reached_loads(net_name):
+        loads = []
+        nets = [net_name]
+        while nets:
+            for component, pin in loads_of_net.get(nets.pop(), []):
+                master = design["components"][component]["master"]
+                if master.startswith(("BUF", "HB", "INV")) and (component, "Y") in net_of_pin:
+                    nets.append(net_of_pin[(component, "Y")])
+                else:
+                    loads.append((component, pin))
+        return loads
+
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    chained = set()
+    chain_count = int(settings["SCAN_CHAINS"])
+    for index in range(chain_count):
+        scan_in = "scan_in[%d]" % index
+        if not checker.check(scan_in in design["pins"], "no port %s" % scan_in):
+            continue
+        net_name = design["pins"][scan_in]["net"]
+        chain = []
+        while True:
+            next_flops = [load for load in reached_loads(net_name) if load[1] == "SI"]
+            if len(next_flops) != 1:
+                break
+            flop = next_flops[0][0]
+            if not checker.check(flop not in chained, "chain %d loops at %s" % (index, flop)):
+                break
+            chain.append(flop)
+            chained.add(flop)
+            net_name = net_of_pin.get((flop, "QN"))
+        scan_out = ("PIN", "scan_out[%d]" % index)
+        gates = [gate for gate, pin in reached_loads(net_name) if design["components"][gate]["master"].startswith("AND2")
+                 and scan_out in design["nets"].get(net_of_pin.get((gate, "Y")), {}).get("connections", [])]
+        if checker.check(len(gates) == 1, "chain %d does not reach scan_out[%d] through one gate" % (index, index)):
+            other = {"A": "B", "B": "A"}[next(pin for gate, pin in reached_loads(net_name) if gate == gates[0])]
+            checker.check(source_port(net_of_pin.get((gates[0], other))) == "test_mode", "gate of chain %d is not held by test_mode" % index)
+        checker.check(0 < len(chain) <= int(settings["SCAN_CHAIN_MAX"]), "chain %d holds %d flops" % (index, len(chain)))
+        if not chain:
+            continue
+        clocks = {source_port(net_of_pin.get((flop, "CLK"))) for flop in chain}
+        expected = "reg_clk" if index == int(settings["SCAN_REG_CHAIN"]) else "clk"
+        checker.check(clocks == {expected}, "chain %d is clocked by %s, not %s alone" % (index, " ".join(sorted(map(str, clocks))), expected))
+        checker.check(not fnmatch.fnmatchcase(chain[-1], settings["SCAN_FIRST_STAGE_PATTERN"][0]), "chain %d ends on synchronizer stage %s" % (index, chain[-1]))
+        figures.append("chain %d: %d flops on %s" % (index, len(chain), expected))
+    missing = scan_flops - chained
+    checker.check(not missing, "%d scan flops are in no chain, such as %s" % (len(missing), next(iter(missing), "")))
+
+    for line in figures:
+        print(line)
+    for fault in checker.faults[:50]:
+        print("FAULT: " + fault)
+    if checker.faults:
+        print("FAIL: %d faults in %s" % (len(checker.faults), args.def_file))
+        return 1
+    print("PASS: %s" % args.def_file)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
