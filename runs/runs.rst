@@ -28,3 +28,13 @@ left empty where the run stopped earlier.
      -
      - 19,074 (cells)
      - synth-d8
+   * - place-1
+     - bb72803
+     - detailed placement, global route for congestion
+     - +59.3
+     - 0
+     - -11.2 (ideal clocks)
+     - 0
+     -
+     - 39,664 (die)
+     - place-1
