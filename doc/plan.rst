@@ -322,3 +322,96 @@ two-flop synchronizer or a held word qualified by one (see the interface
 specification). Both resets are synchronized inside and act synchronously,
 because no ASAP7 scan flop has an asynchronous reset, so the clocks must run
 during reset. Datapath registers carry no reset.
+
+Floorplan
+---------
+
+Data flows west to east, so the floorplan follows the pipeline: pixel input
+and frame timing in a west strip, the raw store, the first pass, the
+color-difference store, and the second pass with the output registers at the
+east edge. The register block sits at the north edge between the stores, the
+BIST controller at the south edge, and the clock enters at the south center.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as tall, sized for 52% utilization
+(cells, taps and macros over the core) from the synthesized netlist, with
+every flop counted at the area of its scan twin. The figures below come from
+run place-1 of the run table (commit bb72803).
+
+=================================== ==========================
+item                                value
+=================================== ==========================
+standard cells, scan flops at scan  7,403.7 um2
+size
+macros (4 x 351, 8 x 702, 4 x 1,405  12,640.3 um2
+less rounding)
+taps                                6,786
+die                                 282.42 x 141.21 um
+core (1.08 um margin)               280.26 x 139.05 um
+utilization at the floorplan        51.94%
+=================================== ==========================
+
+The die height H solves ``(2H - 2m)(H - 2m) = A / 0.52`` for the margin m and
+the area A of cells, taps and macros, rounded to whole rows.
+
+Regions
+~~~~~~~
+
+=========================== ================ ========================================
+region                      x (um)           contents
+=========================== ================ ========================================
+west strip                  1.08 - 17.19     pixel input registers, frame timing
+raw store                   17.19 - 103.56   banks 0-1 flush north, 2-3 flush south
+first pass                  103.56 - 150.58  direction units, normalization, register
+                                             block (north), BIST controller (south)
+color-difference store      150.58 - 253.68  two pairs of macro columns, flush south
+second pass                 253.68 - 281.34  window, second pass, RGB rebuild, output
+=========================== ================ ========================================
+
+- Each raw-store row is 64-bit macro (MY), channel, 32-bit macro (R0),
+  32-bit macro (MY), channel, 64-bit macro (R0), so the two macros of a bank
+  face one channel.
+- Each color-difference column holds one bank's 256x128 macro with the other
+  bank's 256x64 above it. The two columns of a pair face one channel, which
+  serves two banks.
+- Channels are 18.108 um and the west strip 16.11 um. With 2 um halos the
+  narrowest row beside a macro is 14.04 um, at least the 14 um that a row
+  needs to get taps. The widths are 18 and 16 um rounded up by two sites,
+  because the rows are cut on the site grid and 18 um gives 13.99 um rows.
+- The corridor north of the color-difference columns is 13.05 um, under
+  14 um plus the halo, so it is blocked for placement and its rows are cut
+  back. It serves routing only.
+- Macros are obstructed on M1 to M4, so wires across them use M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+M1 rails (doubled on M2), M5 straps at 5.4 um and M6 straps at 10.8 um to
+lift the rail current, and an M8/M9 mesh at 21.6 um that carries the supply
+pins on M9. The M6 straps reach the mesh by via stacks, which leaves M7 to
+signals. The macros' M4 supply bars are joined by M5 straps over each macro.
+Static drop is judged with 1.0, 1.5 and 2.5 mW for the 32-, 64- and 128-bit
+macros, so every drop figure is an estimate.
+
+Clocking
+~~~~~~~~
+
+``clk`` has one tree from the south center. The 16 macro clock pins are taken
+off before the tree is built and hung on the register tree afterwards, so
+that the macros are not clocked early on a tree of their own. ``reg_clk``
+has a small tree at the north edge near the register block. Port registers
+on the west and east edges must arrive near the mean clock arrival, which
+the port budgets count from. In shift mode both clocks run at 5 ns from the
+same tester clock.
+
+Scan
+~~~~
+
+Every flop is swapped to its scan twin after the floorplan and stitched by
+location after the first placement into 12 chains. Chains 0 to 10 hold the
+``clk`` flops (867 each in place-1) and chain 11 the 252 ``reg_clk`` flops,
+so no chain mixes clocks and no lockup latch is needed. No chain ends on the
+first stage of a synchronizer. ASAP7's scan flop has only QN, so each flop
+inverts the chain.
