@@ -80,10 +80,10 @@ Every signal of the port is sampled and driven on the rising edge of
 3. The host lowers ``reg_req``. Address and data may change from then on.
 4. The block lowers ``reg_ack``. The host may then start the next access.
 
-The port registers its inputs, so ``reg_ack`` rises at the second
-``reg_clk`` edge after the edge that first samples ``reg_req`` high, unless
-the access is held back as listed below, and falls at the second edge after
-the edge that first samples ``reg_req`` low. A held-back access is performed
+The port registers its inputs, so ``reg_ack`` rises at the ``reg_clk`` edge
+that follows the edge that first samples ``reg_req`` high, unless the access
+is held back as listed below, and falls at the edge that follows the edge
+that first samples ``reg_req`` low. A held-back access is performed
 as soon as its condition clears, and the host simply waits for ``reg_ack``.
 
 Register map

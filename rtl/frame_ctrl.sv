@@ -128,6 +128,7 @@ module frame_ctrl (
   logic        receiving;        // a frame is being received
   logic        flushing;         // flush taken, until its last idle cycle
   logic        flush_first;      // flush taken, first slot not yet sent
+  logic        flush_held;       // FLUSH that came while a frame was received
   logic        pending;          // rows of a complete frame wait for a carrier
   logic        carry;            // the running frame or flush carries them
   logic        in_line;          // a line has begun and its end is not seen
@@ -209,7 +210,7 @@ module frame_ctrl (
     abandon = abandon_frame | bist_rise;
 
     // Flush
-    flush_take = in_flush & pending & ~bist_now & ~sof_seen;
+    flush_take = (in_flush | flush_held) & pending & ~bist_now & ~sof_seen;
     flush_end = flushing & ~flush_first & ~in_line & (raw_row == 13'd3) & (gap == 4'd1);
   end
 
@@ -257,6 +258,7 @@ module frame_ctrl (
       receiving <= 1'b0;
       flushing <= 1'b0;
       flush_first <= 1'b0;
+      flush_held <= 1'b0;
       pending <= 1'b0;
       carry <= 1'b0;
       in_line <= 1'b0;
@@ -277,6 +279,13 @@ module frame_ctrl (
         flushing <= 1'b0;
       end else if (flush_take) begin
         flushing <= 1'b1;
+      end
+
+      // A FLUSH during reception waits for the end of the frame.
+      if (flush_take | abandon) begin
+        flush_held <= 1'b0;
+      end else if (in_flush & receiving) begin
+        flush_held <= 1'b1;
       end
 
       if (flush_take) begin
