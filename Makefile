@@ -8,6 +8,7 @@ CONFIG  := signoff/demosaic.toml
 # TOOL COMMANDS AND FLOW STAGES
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 -include tests/cases.mk
 
@@ -29,7 +30,7 @@ check-floorplan: $(BUILD)/flow/place.def
 
 ci: model-test bench place equiv early check-floorplan
 
-signoff:
+signoff: gds
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic
 
 clean:
