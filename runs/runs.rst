@@ -38,3 +38,13 @@ left empty where the run stopped earlier.
      -
      - 39,664 (die)
      - place-1
+   * - route-1
+     - a022738
+     - detailed route, GDS, whole sign-off (SIGNOFF FAIL)
+     - +36.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 4 router, 1,130 deck
+     - 39,881 (die), 7,969 (cells)
+     - route-1
