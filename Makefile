@@ -9,6 +9,7 @@ CONFIG  := signoff/demosaic.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 -include tests/cases.mk
 
