@@ -16,6 +16,11 @@ global_placement -skip_io -density $PLACE_DENSITY
 source flow/scan_stitch.tcl
 place_design_pins
 
+# The functional constraints cut the setup paths from the scan inputs only
+# when those inputs have loads, which the chains give them just now. The same
+# cut is applied here, so that repair does not chase a shift-only path.
+set_false_path -setup -from [get_ports scan_in*]
+
 # SCAN ENABLE TREE
 # scan_en is held low in the functional modes, where repair does not see its
 # load and would take its buffers out. Its pins are split by location into
