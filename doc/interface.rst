@@ -64,6 +64,17 @@ register exactly 36 cycles after the edge that sampled its completing pixel.
 The framing errors and their flags are listed under STATUS below, and their
 effect on the stream is given in the specification (Frame timing and slots).
 
+- ``rgb_sof`` and ``rgb_eol`` are low whenever ``rgb_valid`` is low.
+  ``rgb_data`` is not defined while ``rgb_valid`` is low.
+- A pixel fewer than 8 cycles after the last end of line of a complete frame
+  is a ``blank`` error. The frame stays complete and its rows stay pending.
+- After ``reg_rst_n`` alone the reset set (1920 by 1080) is sent to the core
+  and applies from the next start of frame, so the host must COMMIT its set
+  again before that start of frame.
+- Throughput is measured as the RGB pixels completed by the input rows of
+  frames 2 to N of a back-to-back stream, per 1000 input pixels of those
+  frames. A stream without loss gives 1000.
+
 Register port
 -------------
 
