@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/signoff.mk
 -include tests/cases.mk
 
 .PHONY: all model-test bench early check-floorplan ci signoff clean
@@ -31,8 +32,13 @@ check-floorplan: $(BUILD)/flow/place.def
 
 ci: model-test bench place equiv early check-floorplan
 
-signoff: gds
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic
+# The whole sign-off, then the project's own checks, which run even when
+# the sign-off fails so that every miss is seen in one pass.
+signoff: gds handoff
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -161,10 +161,13 @@ def main():
         if not checker.check(component["location"] is not None, "%s is not placed" % name):
             continue
         width, height = cell["size"]
-        placed_area += width * height
+        # Fill and decap come after routing and are not part of the outline's
+        # budget, so the final layout is judged on the same terms as placement.
+        if "SPACER" not in cell["class"] and not component["master"].startswith("DECAP"):
+            placed_area += width * height
         if cell["class"].startswith("BLOCK"):
             macros[name] = component
-        elif "WELLTAP" not in cell["class"] and "ENDCAP" not in cell["class"]:
+        elif not any(kind in cell["class"] for kind in ("WELLTAP", "ENDCAP", "SPACER")) and not component["master"].startswith("DECAP"):
             standard_cells += 1
             slvt_cells += component["master"].endswith("_SL")
     utilization = 100.0 * placed_area / core_area
@@ -262,18 +265,34 @@ def main():
         return None
 
     # Placement repair may have put buffers or pairs of inverters between two
-    # flops of a chain.
+    # flops of a chain, and synthesis can drive a wide fanout of a chain flop
+    # through a clock-class inverter (CKINVDC).
     def reached_loads(net_name):
         loads = []
         nets = [net_name]
         while nets:
             for component, pin in loads_of_net.get(nets.pop(), []):
                 master = design["components"][component]["master"]
-                if master.startswith(("BUF", "HB", "INV")) and (component, "Y") in net_of_pin:
+                if master.startswith(("BUF", "HB", "INV", "CKINV")) and (component, "Y") in net_of_pin:
                     nets.append(net_of_pin[(component, "Y")])
                 else:
                     loads.append((component, pin))
         return loads
+
+    # The port buffers of the back end may follow the gate.
+    def reaches_pin(net_name, pin):
+        nets = [net_name]
+        while nets:
+            name = nets.pop()
+            if pin in design["nets"].get(name, {}).get("connections", []):
+                return True
+            for component, load_pin in design["nets"].get(name, {}).get("connections", []):
+                if component == "PIN":
+                    continue
+                master = design["components"][component]["master"]
+                if master.startswith(("BUF", "HB")) and (component, "Y") in net_of_pin:
+                    nets.append(net_of_pin[(component, "Y")])
+        return False
 
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
     chained = set()
@@ -296,7 +315,7 @@ def main():
             net_name = net_of_pin.get((flop, "QN"))
         scan_out = ("PIN", "scan_out[%d]" % index)
         gates = [gate for gate, pin in reached_loads(net_name) if design["components"][gate]["master"].startswith("AND2")
-                 and scan_out in design["nets"].get(net_of_pin.get((gate, "Y")), {}).get("connections", [])]
+                 and reaches_pin(net_of_pin.get((gate, "Y")), scan_out)]
         if checker.check(len(gates) == 1, "chain %d does not reach scan_out[%d] through one gate" % (index, index)):
             other = {"A": "B", "B": "A"}[next(pin for gate, pin in reached_loads(net_name) if gate == gates[0])]
             checker.check(source_port(net_of_pin.get((gates[0], other))) == "test_mode", "gate of chain %d is not held by test_mode" % index)

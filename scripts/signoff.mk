@@ -1,0 +1,33 @@
+# The project's own sign-off checks on the finished layout. Each runs even
+# when an earlier one fails, and own-checks fails if any of them does.
+
+OWN_CHECKS := check-floorplan-final check-mbist scan-sim-final reset-sim
+
+.PHONY: own-checks check-floorplan-final check-mbist scan-sim-final
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# FLOORPLAN
+check-floorplan-final: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl
+
+# MEMORY TEST PATHS
+# MBIST_NETLIST can name the synthesized or placed netlist instead.
+MBIST_NETLIST ?= $(FLOW_DIR)/final.v
+
+check-mbist: $(MBIST_NETLIST) scripts/check_mbist.py
+	@mkdir -p $(CHECKS_DIR)/mbist
+	@python3 scripts/check_mbist.py --netlist $(MBIST_NETLIST) --liberty $(CHECK_LIBERTY) > $(CHECKS_DIR)/mbist/check.log; \
+	  status=$$?; cat $(CHECKS_DIR)/mbist/check.log; exit $$status
+
+# SCAN SHIFT OF THE FINAL NETLIST
+# The chains are those traced from the final database at hand-off, because
+# repair after placement may have put buffers into them.
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.txt
