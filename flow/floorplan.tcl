@@ -174,14 +174,21 @@ foreach {west_bank east_bank y} [list 0 1 [expr {$core_top - [macro_height [dict
 
 # COLOR-DIFFERENCE STORE
 # Two pairs of columns, each pair facing one channel. A column holds one
-# bank's wide macro with the other bank's narrow macro above it, flush with
-# the south edge.
+# bank's wide macro, flush with the south edge, with the other bank's narrow
+# macro above it.
+# The narrow macro stands half a micron above the wide one, rounded up to
+# whole M4 tracks so that its pins stay on the track grid. Abutted, its
+# lowest pin (rd_out[0], 48 nm above its edge) has no M4 exit that keeps
+# spacing to the wide macro below.
+set m4_pitch [um [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+set stack_gap [expr {ceil(0.5 / $m4_pitch - 1e-6) * $m4_pitch}]
 set x $cd_left
 foreach {first second} {0 1 2 3} {
   foreach {bank other orientation} [list $first $second MY $second $first R0] {
     set wide [dict get $cd_macros $bank wide]
     put_macro $wide $x $core_bottom $orientation
-    put_macro [dict get $cd_macros $other narrow] $x [expr {$core_bottom + [macro_height $wide]}] $orientation
+    set wide_top [um [[$wide getBBox] yMax]]
+    put_macro [dict get $cd_macros $other narrow] $x [expr {$wide_top + $stack_gap}] $orientation
     set x [expr {$x + $cd_column + ($orientation eq "MY" ? $channel : 0)}]
   }
 }
@@ -191,7 +198,10 @@ check_macros
 # Above the color-difference columns the corridor is too low for rows once
 # the halo is taken, so it is kept for routing only. Its rows are cut back to
 # the first and second pass on either side.
-set cd_top [expr {$core_bottom + [macro_height [dict get $cd_macros 0 wide]] + [macro_height [dict get $cd_macros 0 narrow]]}]
+set cd_top 0.0
+dict for {bank pair} $cd_macros {
+  set cd_top [expr {max($cd_top, [um [[[dict get $pair narrow] getBBox] yMax]])}]
+}
 set corridor [expr {$core_top - $cd_top}]
 set corridor_blocked [expr {$corridor < $MIN_ROW_WIDTH + $MACRO_HALO}]
 if {$corridor_blocked} {
@@ -256,6 +266,7 @@ puts $figures "first_pass_um [format {%.2f %.2f} $raw_right $cd_left]"
 puts $figures "cd_store_um [format {%.2f %.2f} $cd_left $cd_right]"
 puts $figures "second_pass_um [format {%.2f %.2f} $cd_right $core_right]"
 puts $figures "channel_um [format %.3f $channel]"
+puts $figures "stack_gap_um [format %.3f $stack_gap]"
 puts $figures "north_corridor_um [format %.2f $corridor] blocked $corridor_blocked"
 close $figures
 puts [exec cat $flow_dir/floorplan.txt]
