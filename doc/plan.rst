@@ -380,7 +380,10 @@ second pass                 253.68 - 281.34  window, second pass, RGB rebuild, o
   narrowest row beside a macro is 14.04 um, at least the 14 um that a row
   needs to get taps. The widths are 18 and 16 um rounded up by two sites,
   because the rows are cut on the site grid and 18 um gives 13.99 um rows.
-- The corridor north of the color-difference columns is 13.05 um, under
+- In each color-difference column the 256x64 macro stands two M4 tracks
+  (0.528 um) above the 256x128 macro. Abutted, the upper macro's lowest
+  output pin, 48 nm above its edge, had no legal exit on M4.
+- The corridor north of the color-difference columns is 12.50 um, under
   14 um plus the halo, so it is blocked for placement and its rows are cut
   back. It serves routing only.
 - Macros are obstructed on M1 to M4, so wires across them use M5 to M7.
@@ -389,11 +392,14 @@ Power grid
 ~~~~~~~~~~
 
 M1 rails (doubled on M2), M5 straps at 5.4 um and M6 straps at 10.8 um to
-lift the rail current, and an M8/M9 mesh at 21.6 um that carries the supply
-pins on M9. The M6 straps reach the mesh by via stacks, which leaves M7 to
-signals. The macros' M4 supply bars are joined by M5 straps over each macro.
-Static drop is judged with 1.0, 1.5 and 2.5 mW for the 32-, 64- and 128-bit
-macros, so every drop figure is an estimate.
+lift the rail current, M7 straps of 0.544 um at 10.8 um, and an M8/M9 mesh
+at 21.6 um that carries the supply pins on M9. Each metal step has its own
+via connection, because stacked vias from M6 to M9 left M7 pads wider than
+the layer allows. The macros' M4 supply bars are joined by M5 straps at
+1.8 um over each macro, since a macro draws 4 to 6 mW in the workload. Static
+drop is judged with 1.0, 1.5 and 2.5 mW for the 32-, 64- and 128-bit macros,
+so every drop figure is an estimate. Run route-2 gave 1.41% on VDD and 1.50%
+on VSS against the 2% limit.
 
 Clocking
 ~~~~~~~~
@@ -415,3 +421,13 @@ location after the first placement into 12 chains. Chains 0 to 10 hold the
 so no chain mixes clocks and no lockup latch is needed. No chain ends on the
 first stage of a synchronizer. ASAP7's scan flop has only QN, so each flop
 inverts the chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that records run route-2, and the outline
+with it: a die of 282.42 x 141.21 um (39,881 um2), a core of 280.26 x
+139.05 um, 51.94% utilization at the floorplan. The floorplan keeps this
+outline and stops if a later netlist would need another size. From here on
+an RTL change needs a reason from a report, a review finding or a failing
+test.

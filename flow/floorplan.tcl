@@ -62,6 +62,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 }
 
+# The frozen outline stands as long as the derived one lies within a point
+# of utilization of it.
+set derived_height $die_height
+if {[info exists FROZEN_DIE_HEIGHT]} {
+  set frozen_core [expr {($CORE_ASPECT_RATIO * $FROZEN_DIE_HEIGHT - 2 * $margin) * ($FROZEN_DIE_HEIGHT - 2 * $margin)}]
+  set derived_core [expr {($CORE_ASPECT_RATIO * $derived_height - 2 * $margin) * ($derived_height - 2 * $margin)}]
+  if {abs($derived_core / $frozen_core - 1.0) * $CORE_UTILIZATION > 1.0} {
+    error "the netlist needs a die [format %.2f $derived_height] um high, the frozen outline is $FROZEN_DIE_HEIGHT um"
+  }
+  set die_height $FROZEN_DIE_HEIGHT
+}
+
 # Whole rows in the core and a die on the placement grid, exactly 2:1.
 set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]

@@ -6,6 +6,10 @@ set MACRO_MASTERS {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 
 # FLOORPLAN
 set CORE_UTILIZATION 52
+# Outline frozen at RTL freeze, from the 52% sizing of that netlist. The
+# floorplan still derives the size and stops if the netlist no longer fits it
+# within a point of utilization.
+set FROZEN_DIE_HEIGHT 141.21
 set CORE_ASPECT_RATIO 2.0          ;# die width over height
 set CORE_MARGIN 1.08               ;# four rows between die and core
 set MACRO_HALO 2.0
