@@ -48,3 +48,13 @@ left empty where the run stopped earlier.
      - 4 router, 1,130 deck
      - 39,881 (die), 7,969 (cells)
      - route-1
+   * - route-2
+     - 05fc3dc
+     - GDS, whole sign-off (28 pass, record only)
+     - +34.5
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die), 8,012 (cells)
+     - route-2
