@@ -18,34 +18,34 @@ Inputs are sampled on the rising edge of their clock. Both reset pins are
 active low and may change at any time. They are synchronized inside and act
 synchronously, so both clocks must run during either reset.
 
-====================== === ==== ========= ===========================================
-port                   dir bits clock     meaning
-====================== === ==== ========= ===========================================
-``clk``                in  1              core clock, 889 ps
-``rst_n``              in  1    (async)   core reset
-``pix_data``           in  12   ``clk``   raw pixel
-``pix_valid``          in  1    ``clk``   ``pix_data`` holds a pixel
-``pix_sof``            in  1    ``clk``   first pixel of a frame (with ``pix_valid``)
-``pix_eol``            in  1    ``clk``   last pixel of a row (with ``pix_valid``)
-``rgb_data``           out 36   ``clk``   R in bits 35:24, G in 23:12, B in 11:0
-``rgb_valid``          out 1    ``clk``   ``rgb_data`` holds a pixel
-``rgb_sof``            out 1    ``clk``   first pixel of an output frame
-``rgb_eol``            out 1    ``clk``   last pixel of an output row
-``reg_clk``            in  1              register clock, 4.0 ns
-``reg_rst_n``          in  1    (async)   register port reset
-``reg_req``            in  1    ``reg_clk`` access request
-``reg_we``             in  1    ``reg_clk`` 1 for a write, 0 for a read
-``reg_addr``           in  8    ``reg_clk`` word address
-``reg_wdata``          in  32   ``reg_clk`` write data
-``reg_ack``            out 1    ``reg_clk`` access done, read data valid
-``reg_rdata``          out 32   ``reg_clk`` read data
-``test_mode``          in  1    (static)  1 in scan shift, 0 in functional and BIST use
-``scan_en``            in  1    shift     scan enable
-``scan_in``            in  12   shift     chain inputs
-``scan_out``           out 12   shift     chain outputs, held low while ``test_mode`` is 0
-``mbist_done``         out 1    ``reg_clk`` copy of BIST_STATUS.DONE
-``mbist_fail``         out 1    ``reg_clk`` copy of BIST_STATUS.FAIL
-====================== === ==== ========= ===========================================
+============== === ==== =========== ================================================
+port           dir bits clock       meaning
+============== === ==== =========== ================================================
+``clk``        in  1                core clock, 889 ps
+``rst_n``      in  1    (async)     core reset
+``pix_data``   in  12   ``clk``     raw pixel
+``pix_valid``  in  1    ``clk``     ``pix_data`` holds a pixel
+``pix_sof``    in  1    ``clk``     first pixel of a frame (with ``pix_valid``)
+``pix_eol``    in  1    ``clk``     last pixel of a row (with ``pix_valid``)
+``rgb_data``   out 36   ``clk``     R in bits 35:24, G in 23:12, B in 11:0
+``rgb_valid``  out 1    ``clk``     ``rgb_data`` holds a pixel
+``rgb_sof``    out 1    ``clk``     first pixel of an output frame
+``rgb_eol``    out 1    ``clk``     last pixel of an output row
+``reg_clk``    in  1                register clock, 4.0 ns
+``reg_rst_n``  in  1    (async)     register port reset
+``reg_req``    in  1    ``reg_clk`` access request
+``reg_we``     in  1    ``reg_clk`` 1 for a write, 0 for a read
+``reg_addr``   in  8    ``reg_clk`` word address
+``reg_wdata``  in  32   ``reg_clk`` write data
+``reg_ack``    out 1    ``reg_clk`` access done, read data valid
+``reg_rdata``  out 32   ``reg_clk`` read data
+``test_mode``  in  1    (static)    1 in scan shift, 0 in functional and BIST use
+``scan_en``    in  1    shift       scan enable
+``scan_in``    in  12   shift       chain inputs
+``scan_out``   out 12   shift       chain outputs, held low while ``test_mode`` is 0
+``mbist_done`` out 1    ``reg_clk`` copy of BIST_STATUS.DONE
+``mbist_fail`` out 1    ``reg_clk`` copy of BIST_STATUS.FAIL
+============== === ==== =========== ================================================
 
 The top has one parameter, ``DIRECTIONS`` (4 to 8, default 8), the number of
 first-pass directions. It changes area only. Ports, latency and throughput

@@ -147,20 +147,23 @@ signal                            dir    meaning
 ================================= ====== ==========================================
 ``cfg_valid``                     out    a committed set has been captured since
                                          the core reset
-``cfg_width[11:0]``,              out    the latest captured set, stable between
-``cfg_height[12:0]``,                    captures
-``cfg_phase[1:0]``,
-``cfg_t1[11:0]``, ``cfg_t2[11:0]``
+``cfg_width[11:0]``               out    the latest captured set, stable between
+                                         captures
+``cfg_height[12:0]``              out    the same set
+``cfg_phase[1:0]``                out    the same set
+``cfg_t1[11:0]``                  out    the same set
+``cfg_t2[11:0]``                  out    the same set
 ``cfg_seq``                       out    sequence bit of that commit
 ``flush_pulse``                   out    one cycle: a FLUSH command arrived
 ``bist_start_pulse``              out    one cycle: a BIST start arrived
 ``st_err[5:0]``                   in     one-cycle framing error events: eol,
                                          long, sof, blank, width, flush
 ``st_frame_seq``                  in     commit sequence bit of the running frame
-``st_pending``, ``st_flushing``   in     rows pending, flush running
-``st_bist_busy``,                 in     BIST state and per-macro fail flags
-``st_bist_done``,
-``st_bist_fail[15:0]``
+``st_pending``                    in     rows pending
+``st_flushing``                   in     flush running
+``st_bist_busy``                  in     BIST running
+``st_bist_done``                  in     BIST finished
+``st_bist_fail[15:0]``            in     per-macro fail flags
 ================================= ====== ==========================================
 
 Fail bit order: raw store bank b macro 64 is bit 2b, macro 32 is bit 2b+1;
