@@ -58,3 +58,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 39,881 (die), 8,012 (cells)
      - route-2
+   * - clean-1
+     - 99b847e
+     - clean checkout to GDS, SIGNOFF PASS, own checks pass
+     - +34.5
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die), 8,012 (cells)
+     - clean-1
