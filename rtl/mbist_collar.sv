@@ -75,15 +75,27 @@ module mbist_collar #(
   end
 
   // TEST MUXES
-  assign m_ce_a = mode_q ? en_q : f_ce_a;
-  assign m_we_a = mode_q ? we_q : f_we_a;
-  assign m_addr_a = mode_q ? addr_q : f_addr_a;
-  assign m_wd_a = mode_q ? {WIDTH_A{data_q}} : f_wd_a;
+  logic mode_n;
 
-  assign m_ce_b = mode_q ? en_q : f_ce_b;
-  assign m_we_b = mode_q ? we_q : f_we_b;
-  assign m_addr_b = mode_q ? addr_q : f_addr_b;
-  assign m_wd_b = mode_q ? {WIDTH_B{data_q}} : f_wd_b;
+  assign mode_n = ~mode_q;
+
+  test_mux u_mux_ce_a (.func_in(f_ce_a), .test_in(en_q), .select(mode_q), .select_n(mode_n), .mux_out(m_ce_a));
+  test_mux u_mux_we_a (.func_in(f_we_a), .test_in(we_q), .select(mode_q), .select_n(mode_n), .mux_out(m_we_a));
+  test_mux u_mux_ce_b (.func_in(f_ce_b), .test_in(en_q), .select(mode_q), .select_n(mode_n), .mux_out(m_ce_b));
+  test_mux u_mux_we_b (.func_in(f_we_b), .test_in(we_q), .select(mode_q), .select_n(mode_n), .mux_out(m_we_b));
+
+  for (genvar i = 0; i < 8; i++) begin : g_addr
+    test_mux u_mux_a (.func_in(f_addr_a[i]), .test_in(addr_q[i]), .select(mode_q), .select_n(mode_n), .mux_out(m_addr_a[i]));
+    test_mux u_mux_b (.func_in(f_addr_b[i]), .test_in(addr_q[i]), .select(mode_q), .select_n(mode_n), .mux_out(m_addr_b[i]));
+  end
+
+  for (genvar i = 0; i < WIDTH_A; i++) begin : g_wd_a
+    test_mux u_mux (.func_in(f_wd_a[i]), .test_in(data_q), .select(mode_q), .select_n(mode_n), .mux_out(m_wd_a[i]));
+  end
+
+  for (genvar i = 0; i < WIDTH_B; i++) begin : g_wd_b
+    test_mux u_mux (.func_in(f_wd_b[i]), .test_in(data_q), .select(mode_q), .select_n(mode_n), .mux_out(m_wd_b[i]));
+  end
 
   // CHECK ALIGNMENT
   // The macro samples the command one edge after these flops and the

@@ -11,6 +11,9 @@ CHECK_LIBERTY := $(foreach vt,LVT SLVT,\
 
 MACRO_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 
+# The RTL instantiates these cells too. Netlists take them from the cell models.
+RTL_CELL_MODELS := tb/models/AO22x1_ASAP7_75t_L.sv
+
 .PHONY: equiv scan-sim reset-sim
 
 # PLACED NETLIST
@@ -47,6 +50,6 @@ RESET_RTL ?= $(RTL_FILES)
 
 reset-sim: $(RESET_RTL) scripts/reset_x_sim.sv
 	@mkdir -p $(CHECKS_DIR)/reset
-	@printf '%s\n' $(MACRO_MODELS) $(RESET_RTL) scripts/reset_x_sim.sv > $(CHECKS_DIR)/reset/files.f
+	@printf '%s\n' $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_RTL) scripts/reset_x_sim.sv > $(CHECKS_DIR)/reset/files.f
 	$(call SIM_RUN,$(CHECKS_DIR)/reset/files.f,reset_x_sim) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
 	  status=$$?; grep -h 'reset_x_sim:' $(CHECKS_DIR)/reset/sim.log; exit $$status
