@@ -2,6 +2,7 @@
 module cd_bank (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,    // opens the capture clock gates
   input  logic        clear,          // drop every pair in flight
 
   // READ OF A PAIR
@@ -251,13 +252,31 @@ module cd_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_wide) begin
-      capture_wide <= rdata_wide;
-    end
-    if (read_narrow) begin
-      capture_narrow <= rdata_narrow;
-    end
+  // The capture registers load the macro outputs with nothing between them.
+  // Their enable is therefore a clock gate each, not a hold mux at D.
+  logic gclk_wide;
+  logic gclk_narrow;
+
+  clock_gate u_gate_wide (
+    .clk         (clk),
+    .enable      (read_wide),
+    .test_enable (test_mode),
+    .gclk        (gclk_wide)
+  );
+
+  clock_gate u_gate_narrow (
+    .clk         (clk),
+    .enable      (read_narrow),
+    .test_enable (test_mode),
+    .gclk        (gclk_narrow)
+  );
+
+  always_ff @(posedge gclk_wide) begin
+    capture_wide <= rdata_wide;
+  end
+
+  always_ff @(posedge gclk_narrow) begin
+    capture_narrow <= rdata_narrow;
   end
 
   // COLUMN SELECT

@@ -2,6 +2,7 @@
 module cd_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // SECOND-PASS CONTEXT AND FIRST-PASS ROW (t+18)
   input  logic        p_slot,
@@ -141,6 +142,7 @@ module cd_store (
     cd_bank u_bank (
       .clk           (clk),
       .rst           (rst),
+      .test_mode     (test_mode),
       .clear         (clear),
       .read          (read & (read_bank == 2'(b))),
       .read_addr     (read_addr),

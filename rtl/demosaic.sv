@@ -221,6 +221,7 @@ module demosaic #(
   raw_store u_raw_store (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .s_valid     (s_valid),
     .s_write     (s_write),
     .s_data      (s_data),
@@ -290,6 +291,7 @@ module demosaic #(
   cd_store u_cd_store (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .p_slot      (p_slot),
     .p_out       (p_out),
     .p_col       (p_col),

@@ -2,6 +2,7 @@
 module raw_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // SLOT BUS
   input  logic        s_valid,
@@ -88,6 +89,7 @@ module raw_store (
     raw_bank u_bank (
       .clk           (clk),
       .rst           (rst),
+      .test_mode     (test_mode),
       .read          (bank_read[bank]),
       .write         (bank_write[bank]),
       .addr          ((bank == 0) ? bank0_address : pair_address),
