@@ -50,3 +50,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/final_picture.tcl
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# Slack of the macro paths on the signed-off layout, one mode a session.
+.PHONY: macro-paths
+macro-paths: $(FLOW_DIR)/macro_paths_func.txt $(FLOW_DIR)/macro_paths_mbist.txt
+	@head -qn 1 $^
+
+$(FLOW_DIR)/macro_paths_%.txt: $(FLOW_DIR)/final.odb flow/macro_paths.tcl $(BUILD)/signoff/demosaic/parasitics/SS.spef
+	MODE=$* BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/macro_paths.tcl > $(FLOW_DIR)/macro_paths_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/macro_paths_$*.log; exit 1; }

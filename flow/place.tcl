@@ -92,6 +92,40 @@ foreach object $scan_enable_tree {
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+# TEST MUXES AT THE MACRO PINS
+# Each macro input bit has one kept selection cell in its collar. It is moved
+# beside the pin that it drives, just outside the halo, so that the test path
+# and the functional path share only the last short wire. Legalization and
+# repair may shift it by a few sites.
+set mux_count 0
+foreach inst [$block getInsts] {
+  if {![string match *u_collar.*u_mux* [$inst getName]]} continue
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin eq ""} {
+    error "[$inst getName] drives no macro pin"
+  }
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set macro_box [[$macro_pin getInst] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set gap [expr {round(($MACRO_HALO + 0.2) * $dbu)}]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $inst setLocation $x [expr {$pin_y - $height / 2}]
+  $inst setPlacementStatus PLACED
+  incr mux_count
+}
+puts "test muxes moved to their macro pins: $mux_count"
+detailed_placement
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
