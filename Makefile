@@ -31,7 +31,7 @@ check-floorplan: $(BUILD)/flow/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl
 
 ci: model-test bench place equiv early check-floorplan
-	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v
+	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
 
 # The whole sign-off, then the project's own checks, which run even when
 # the sign-off fails so that every miss is seen in one pass.

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
-import random
 import re
 import sys
-import zlib
 from collections import defaultdict
 
 MACRO_INPUTS = ("ce_in", "we_in", "addr_in", "wd_in")
 MACRO_OUTPUT = "rd_out"
 DATA_PIN = "D"
-EXHAUSTIVE_LEAVES = 14
-RANDOM_PATTERNS = 4096
+SCAN_PIN = "SI"
+MODE_FLOP = "mode_q"
+SCAN_OUT_GATE = "scan_out_gate_"
+# The kit has no 2:1 multiplexer cell; the test mux is AND-OR of any drive and flavor.
+SELECT_CELL = re.compile(r"^AO22x\d+_ASAP7_75t_(L|SL|R)$")
+SELECT_PAIRS = (("A1", "A2"), ("B1", "B2"))
+MAX_PIN_DISTANCE_UM = 8.0
 
 
 # LIBERTY
@@ -292,51 +295,10 @@ class Design:
                         stack.append((self.resolve(input_net), False))
         return net, leaves, order
 
-    def simulate(self, cone, values, mask):
-        net, leaves, order = cone
-        values = dict(values)
-        for current in order:
-            instance, pin = self.driver[current]
-            cell_type, connections = self.instances[instance]
-            cell = self.cells[cell_type]
-            inputs = {}
-            for input_pin, nets in connections.items():
-                if input_pin in cell["inputs"] and nets:
-                    inputs[input_pin] = values[self.resolve(nets[0])]
-            values[current] = cell["evaluate"][pin](inputs, mask)
-        return values
-
     def is_buffer(self, instance):
         cell = self.cell_of(instance)
         connected = [pin for pin in self.instances[instance][1] if pin in cell["inputs"]]
         return len(connected) == 1 and len(cell["outputs"]) == 1
-
-
-# PATTERNS
-def patterns(leaves, seed):
-    count = len(leaves)
-    if count <= EXHAUSTIVE_LEAVES:
-        width = 1 << count
-        values = {}
-        for bit, leaf in enumerate(leaves):
-            word = 0
-            for pattern in range(width):
-                if pattern >> bit & 1:
-                    word |= 1 << pattern
-            values[leaf] = word
-        return values, (1 << width) - 1
-    generator = random.Random(seed)
-    return {leaf: generator.getrandbits(RANDOM_PATTERNS) for leaf in leaves}, (1 << RANDOM_PATTERNS) - 1
-
-
-def constant_values(leaves, mask):
-    values = {}
-    for leaf in leaves:
-        if leaf == "const:1":
-            values[leaf] = mask
-        elif leaf.startswith("const:"):
-            values[leaf] = 0
-    return values
 
 
 # CHECKS
@@ -348,80 +310,86 @@ def is_test_flop(name):
     return ".u_collar." in name or name.startswith("u_mbist")
 
 
+def is_inverter(design, instance):
+    cell = design.cell_of(instance)
+    output = next(iter(cell["evaluate"]))
+    source = next(pin for pin in design.instances[instance][1] if pin in cell["inputs"])
+    return cell["evaluate"][output]({source: 0}, 1) == 1
+
+
+def walk_back(design, net):
+    """The first driver past buffers and inverters, with the parity of the inverters passed."""
+    net = design.resolve(net)
+    inverted = False
+    while True:
+        source = design.driver.get(net)
+        if source is None:
+            return net, None, inverted
+        instance = source[0]
+        cell = design.cell_of(instance)
+        if cell["sequential"] or not design.is_buffer(instance) or not cell["evaluate"]:
+            return net, instance, inverted
+        inverted ^= is_inverter(design, instance)
+        pin = next(pin for pin in design.instances[instance][1] if pin in cell["inputs"])
+        net = design.resolve(design.pin_net(instance, pin))
+
+
+def is_mode_flop(name, collar):
+    return re.match(re.escape(collar + MODE_FLOP) + r"(\$|$)", name) is not None
+
+
+def flop_leg(design, net):
+    """Flop name and whether the net carries its stored value uninverted, or None."""
+    net, driver, inverted = walk_back(design, net)
+    state = design.leaf_state(net) if driver else None
+    if state is None:
+        return None
+    flop, flop_inverted = state
+    return flop, not (inverted ^ flop_inverted)
+
+
 def check_input(design, macro, net, test_ports):
-    """Problems of one macro input bit and the count of test cells on its functional leg."""
-    cone = design.cone(net)
-    out, leaves, order = cone
+    """Problems of one macro input bit, and its selection cell."""
     collar = bank_prefix(macro) + "u_collar."
-    modes = []
-    test_leaves = []
+    _, mux, inverted = walk_back(design, net)
+    if mux is None:
+        return "driven by a port or constant, not a selection cell", None
+    cell_type = design.instances[mux][0]
+    if not SELECT_CELL.match(cell_type):
+        return "driven by %s (%s) past buffers, not a selection cell" % (mux, cell_type), None
+    if inverted:
+        return "selection cell %s reaches the pin inverted" % mux, None
+
+    # Each AND pair of the cell holds one polarity of this collar's mode flop.
+    legs = {}
+    for pair in SELECT_PAIRS:
+        mode = [pin for pin in pair if is_mode_flop((flop_leg(design, design.pin_net(mux, pin)) or ("",))[0], collar)]
+        if len(mode) != 1:
+            return "pair %s of %s does not hold this collar's mode flop once" % ("/".join(pair), mux), mux
+        other = pair[1 - pair.index(mode[0])]
+        polarity = flop_leg(design, design.pin_net(mux, mode[0]))[1]
+        legs["test" if polarity else "function"] = other
+    if len(legs) != 2:
+        return "both pairs of %s see the same polarity of the mode flop" % mux, mux
+
+    # Test leg: a command flop of the same collar, uninverted.
+    test = flop_leg(design, design.pin_net(mux, legs["test"]))
+    if test is None or not test[0].startswith(collar) or is_mode_flop(test[0], collar):
+        return "test leg of %s is not a command flop of this collar" % mux, mux
+    if not test[1]:
+        return "test leg of %s inverts %s" % (mux, test[0]), mux
+
+    # Functional leg: no test flop, mode flop or test port in its cone.
+    _, leaves, _ = design.cone(design.pin_net(mux, legs["function"]))
     for leaf in leaves:
         state = design.leaf_state(leaf)
-        name = state[0] if state else leaf
-        if state and ".u_collar.mode_q" in name:
-            modes.append((leaf, state))
-        elif (state and is_test_flop(name)) or leaf in test_ports:
-            test_leaves.append(leaf)
-    if len(modes) != 1:
-        return "%d mode selects in its cone" % len(modes), 0
-    mode_net, (mode_flop, mode_inverted) = modes[0]
-    if not mode_flop.startswith(collar):
-        return "select %s is not this collar's" % mode_flop, 0
-
-    values, mask = patterns(leaves, zlib.crc32(net.encode()))
-    values.update(constant_values(leaves, mask))
-
-    # BIST leg
-    bist = dict(values)
-    bist[mode_net] = 0 if mode_inverted else mask
-    bist_out = design.simulate(cone, bist, mask)[out]
-    source = None
-    for leaf in test_leaves:
-        state = design.leaf_state(leaf)
-        if state and state[0].startswith(collar):
-            expected = bist[leaf] ^ (mask if state[1] else 0)
-            if bist_out == expected:
-                source = state[0]
-                break
-    if source is None:
-        return "BIST leg is not a collar flop", 0
-
-    # Functional leg
-    functional = dict(values)
-    functional[mode_net] = mask if mode_inverted else 0
-    functional_out = design.simulate(cone, functional, mask)[out]
-    support = []
-    for leaf in leaves:
-        if leaf == mode_net or leaf.startswith("const:"):
-            continue
-        flipped = dict(functional)
-        flipped[leaf] = functional[leaf] ^ mask
-        if design.simulate(cone, flipped, mask)[out] != functional_out:
-            support.append(leaf)
-            if leaf in test_leaves:
-                state = design.leaf_state(leaf)
-                return "functional leg depends on %s" % (state[0] if state else leaf), 0
-
-    # Cells that see the select on the functional leg. Synthesis merges the
-    # test mux into the functional logic, so this count is reported, not bounded.
-    sees_mode = {mode_net: True}
-    sees_function = {leaf: leaf in support for leaf in leaves}
-    levels = {leaf: 0 for leaf in leaves}
-    for current in order:
-        instance, pin = design.driver[current]
-        inputs = [design.resolve(nets[0]) for input_pin, nets in design.instances[instance][1].items()
-                  if input_pin in design.cell_of(instance)["inputs"] and nets]
-        sees_mode[current] = any(sees_mode.get(item, False) for item in inputs)
-        sees_function[current] = any(sees_function.get(item, False) for item in inputs)
-        level = max([levels[item] for item in inputs if sees_function.get(item)] or [0])
-        if sees_mode[current] and sees_function[current] and not design.is_buffer(instance):
-            level += 1
-        levels[current] = level
-    return None, levels[out]
+        if (state and is_test_flop(state[0])) or leaf in test_ports:
+            return "functional leg of %s depends on %s" % (mux, state[0] if state else leaf), mux
+    return None, mux
 
 
-def forward_loads(design, net):
-    """Loads of a net past buffers and inverters."""
+def forward_loads(design, net, through_inverters=True):
+    """Loads of a net past buffers (and inverters, unless told not to)."""
     loads = []
     stack = [net]
     seen = set()
@@ -433,69 +401,104 @@ def forward_loads(design, net):
         for instance, pin in design.loads.get(current, []):
             if instance is None:
                 stack.append(pin)
-            elif design.is_buffer(instance) and not design.cell_of(instance)["sequential"]:
-                output = next(iter(design.cell_of(instance)["outputs"]))
+                continue
+            cell = design.cell_of(instance)
+            passes = design.is_buffer(instance) and not cell["sequential"] and cell["evaluate"]
+            if passes and (through_inverters or not is_inverter(design, instance)):
+                output = next(iter(cell["outputs"]))
                 stack.append(design.pin_net(instance, output))
             else:
                 loads.append((instance, pin))
     return loads
 
 
+def check_mode_loads(design, flop, selectors):
+    """Problems of one mode flop: every load past buffers and inverters is a select pin of its own cells."""
+    problems = []
+    connections = design.instances[flop][1]
+    cell = design.cell_of(flop)
+    for pin in cell["outputs"]:
+        for net in connections.get(pin, []):
+            for instance, load_pin in forward_loads(design, net):
+                load_cell = design.cell_of(instance)
+                if instance in selectors and load_pin in selectors[instance]:
+                    continue
+                if load_cell["sequential"] and load_pin == SCAN_PIN:
+                    continue
+                if instance.startswith(SCAN_OUT_GATE):
+                    continue
+                problems.append("%s also reaches %s/%s" % (flop, instance, load_pin))
+    return problems
+
+
 def check_output(design, macro, net):
     """Problems of one macro output bit and the name of its capture flop."""
-    loads = forward_loads(design, net)
-    flops = set()
-    for instance, pin in loads:
-        cell = design.cell_of(instance)
-        if cell["sequential"]:
-            if pin != DATA_PIN:
-                return "feeds pin %s of %s" % (pin, instance), None
-            flops.add(instance)
-            continue
-        if not cell["evaluate"]:
-            return "feeds %s" % instance, None
-        output = next(iter(cell["evaluate"]))
-        targets = forward_loads(design, design.pin_net(instance, output))
-        if not targets or any(not design.cell_of(item)["sequential"] or pin_name != DATA_PIN
-                              for item, pin_name in targets):
-            return "feeds logic %s" % instance, None
-        flops.update(item for item, _ in targets)
-    if len(flops) != 1:
-        return "reaches %d flops" % len(flops), None
-    flop = flops.pop()
+    loads = forward_loads(design, net, through_inverters=False)
+    if len(loads) != 1:
+        return "reaches %d loads past buffers" % len(loads), None
+    flop, pin = loads[0]
+    cell = design.cell_of(flop)
+    if not cell["sequential"]:
+        return "reaches %s (%s) past buffers, not a flop" % (flop, design.instances[flop][0]), None
+    if pin != DATA_PIN:
+        return "reaches pin %s of %s" % (pin, flop), None
     if not flop.startswith(bank_prefix(macro)):
         return "captured by %s outside its bank" % flop, None
-
-    # Capture input: the read data, or the flop's own value held by an enable.
-    cone = design.cone(design.pin_net(flop, DATA_PIN))
-    out, leaves, order = cone
-    own = [leaf for leaf in leaves if (design.leaf_state(leaf) or ("",))[0] == flop]
-    read = [leaf for leaf in leaves if leaf == net]
-    others = [leaf for leaf in leaves if leaf not in own and leaf not in read]
-    if not read or len(own) > 1 or len(others) > (1 if own else 0):
-        extra = others[-1] if others else net
-        name = (design.leaf_state(extra) or (extra,))[0]
-        return "capture input of %s also depends on %s" % (flop, name), None
-    values, mask = patterns(leaves, 1)
-    if not own:
-        return (None, flop) if design.simulate(cone, values, mask)[out] == values[net] else ("capture input is not the read data", None)
-    enable = others[0]
-    inverted = design.leaf_state(own[0])[1]
-    state = values[own[0]] ^ (mask if inverted else 0)
-    results = []
-    for level in (0, mask):
-        trial = dict(values)
-        trial[enable] = level
-        results.append(design.simulate(cone, trial, mask)[out])
-    if sorted(results) != sorted([values[net], state]) or results[0] == results[1]:
-        return "capture input of %s is not an enable mux" % flop, None
     return None, flop
+
+
+# PLACEMENT
+def read_macro_pins(lef_paths):
+    """Size and pin centres of each macro view."""
+    macros = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", macro.group(2), re.S | re.M):
+                rect = re.search(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin.group(2))
+                if rect:
+                    x1, y1, x2, y2 = (float(value) for value in rect.groups())
+                    pins[pin.group(1)] = ((x1 + x2) / 2, (y1 + y2) / 2)
+            macros[macro.group(1)] = ((float(size.group(1)), float(size.group(2))), pins)
+    return macros
+
+
+def read_placement(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^COMPONENTS\b.*?;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    places = {}
+    for statement in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if match:
+            name = match.group(1).replace("\\", "")
+            places[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units, match.group(5))
+    return places
+
+
+def pin_position(macros, place, pin):
+    master, x, y, orientation = place
+    (width, height), pins = macros[master]
+    pin_x, pin_y = pins[pin]
+    if orientation == "N":
+        return x + pin_x, y + pin_y
+    if orientation == "FN":
+        return x + width - pin_x, y + pin_y
+    if orientation == "S":
+        return x + width - pin_x, y + height - pin_y
+    if orientation == "FS":
+        return x + pin_x, y + height - pin_y
+    raise ValueError("orientation %s" % orientation)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_file", help="placed layout, for the distance of each test mux to its pin")
+    parser.add_argument("--lef", nargs="*", default=[], help="macro views, with --def")
     parser.add_argument("--macros", type=int, default=16)
     parser.add_argument("--test-ports", nargs="*", default=["test_mode", "scan_en"])
     args = parser.parse_args()
@@ -509,26 +512,51 @@ def main():
         print("FAIL")
         return 1
 
+    places = macro_views = None
+    if args.def_file:
+        if not args.lef:
+            print("check_mbist: --def needs the macro views (--lef)")
+            print("FAIL")
+            return 1
+        places = read_placement(args.def_file)
+        macro_views = read_macro_pins(args.lef)
+
     test_ports = set(args.test_ports)
     test_ports.update(port for port in ports if port.startswith("scan_in"))
     macros = sorted(name for name, (cell_type, _) in instances.items() if cell_type.startswith("fakeram"))
     failures = 0
+    selectors = defaultdict(dict)
+    used = defaultdict(list)
+    farthest = 0.0
     for macro in macros:
         cell_type, connections = instances[macro]
+        collar = bank_prefix(macro) + "u_collar."
         problems = []
         input_bits = 0
-        levels = 0
+        worst = 0.0
         for pin in MACRO_INPUTS:
             nets = connections.get(pin, [])
             if not nets:
                 problems.append("%s unconnected" % pin)
             for position, net in enumerate(nets):
                 bit_pin = pin if len(nets) == 1 else "%s[%d]" % (pin, len(nets) - 1 - position)
-                problem, level = check_input(design, macro, net, test_ports)
+                problem, mux = check_input(design, macro, net, test_ports)
                 input_bits += 1
-                levels = max(levels, level)
                 if problem:
                     problems.append("%s: %s" % (bit_pin, problem))
+                if mux:
+                    used[mux].append("%s/%s" % (macro, bit_pin))
+                    selectors[collar].setdefault(mux, set()).update(pin for pair in SELECT_PAIRS for pin in pair)
+                    if places is not None:
+                        if mux not in places or macro not in places:
+                            problems.append("%s: %s is not placed" % (bit_pin, mux))
+                            continue
+                        pin_x, pin_y = pin_position(macro_views, places[macro], bit_pin)
+                        distance = abs(places[mux][1] - pin_x) + abs(places[mux][2] - pin_y)
+                        worst = max(worst, distance)
+                        if distance > MAX_PIN_DISTANCE_UM:
+                            problems.append("%s: %s lies %.1f um from the pin" % (bit_pin, mux, distance))
+        farthest = max(farthest, worst)
         output_bits = 0
         capture = set()
         nets = connections.get(MACRO_OUTPUT, [])
@@ -540,17 +568,38 @@ def main():
             else:
                 capture.add(flop)
         status = "FAIL" if problems else "ok"
-        print("%-4s %-48s %-16s inputs %3d muxed (select in %d cells), outputs %3d to %3d capture flops"
-              % (status, macro, cell_type, input_bits, levels, output_bits, len(capture)))
+        place_text = ", farthest mux %.1f um" % worst if places is not None else ""
+        print("%-4s %-48s %-16s inputs %3d through one mux each, outputs %3d to %3d capture flops%s"
+              % (status, macro, cell_type, input_bits, output_bits, len(capture), place_text))
         for problem in problems[:4]:
             print("       %s" % problem)
         if len(problems) > 4:
             print("       and %d more" % (len(problems) - 4))
         failures += bool(problems)
 
+    # A selection cell serves one pin, and each mode flop feeds only its own cells.
+    for mux, pins in sorted(used.items()):
+        if len(pins) > 1:
+            print("FAIL %s selects for %d pins: %s" % (mux, len(pins), " ".join(pins[:4])))
+            failures += 1
+    collars = sorted(set(bank_prefix(macro) + "u_collar." for macro in macros))
+    for collar in collars:
+        flops = [name for name in instances if is_mode_flop(name, collar)]
+        if len(flops) != 1:
+            print("FAIL %s has %d mode flops" % (collar, len(flops)))
+            failures += 1
+            continue
+        problems = check_mode_loads(design, flops[0], selectors[collar])
+        print("%-4s %s drives %d selection cells and nothing else" % ("FAIL" if problems else "ok", flops[0], len(selectors[collar])))
+        for problem in problems[:4]:
+            print("       %s" % problem)
+        failures += bool(problems)
+
     if len(macros) != args.macros:
         print("check_mbist: %d macros, expected %d" % (len(macros), args.macros))
         failures += 1
+    if places is not None:
+        print("farthest test mux from its pin: %.1f um (bound %.1f)" % (farthest, MAX_PIN_DISTANCE_UM))
     print("%s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
 

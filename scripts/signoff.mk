@@ -18,12 +18,16 @@ check-floorplan-final: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl
 
 # MEMORY TEST PATHS
-# MBIST_NETLIST can name the synthesized or placed netlist instead.
+# MBIST_NETLIST and MBIST_DEF can name the placed layout instead. With an
+# empty MBIST_DEF the distance of each test mux to its pin is not checked.
 MBIST_NETLIST ?= $(FLOW_DIR)/final.v
+MBIST_DEF     ?= $(FLOW_DIR)/final.def
+MACRO_LEFS    := $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-check-mbist: $(MBIST_NETLIST) scripts/check_mbist.py
+check-mbist: $(MBIST_NETLIST) $(MBIST_DEF) scripts/check_mbist.py
 	@mkdir -p $(CHECKS_DIR)/mbist
-	@python3 scripts/check_mbist.py --netlist $(MBIST_NETLIST) --liberty $(CHECK_LIBERTY) > $(CHECKS_DIR)/mbist/check.log; \
+	@python3 scripts/check_mbist.py --netlist $(MBIST_NETLIST) --liberty $(CHECK_LIBERTY) \
+	  $(if $(MBIST_DEF),--def $(MBIST_DEF) --lef $(MACRO_LEFS)) > $(CHECKS_DIR)/mbist/check.log; \
 	  status=$$?; cat $(CHECKS_DIR)/mbist/check.log; exit $$status
 
 # SCAN SHIFT OF THE FINAL NETLIST

@@ -102,3 +102,11 @@ reason = "the controller's clock gate is closed whenever it is neither busy nor 
 module = "green_normalize"
 text = ["if (quotient[29:12] != '0) begin"]
 reason = "every candidate is clipped to 4095, and the reciprocal divide of 4095 times any weight sum from 1 to 65,535 by that sum gives at most 4095 (the largest sum is 8 x 7,943), so the clip never acts"
+
+# OWN CHECKS
+[[fault]]
+name = "second_select"
+build = "python3 scripts/faults/second_select.py build/flow/final.v build/checks/second_select.v"
+command = "make check-mbist MBIST_NETLIST=build/checks/second_select.v MBIST_DEF="
+says = "functional leg of"
+needs = ["build/flow/final.v"]
