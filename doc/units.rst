@@ -566,10 +566,13 @@ A valid pixel is judged in this order.
    the last row), the rows pending stay pending and the internal slots of
    that line are still sent.
 4. A start of frame is checked for width. With rows pending, a different
-   width is refused. Otherwise it is refused when W_old > 4 W_new + 36 and it
-   is sampled at t_a + d with 0 <= d <= W_old + 40, where t_a samples the
-   abandoning pixel (d = 0 is the new frame of a ``sof`` error). The rise of
-   ``bist_busy`` during a frame or flush opens the same window.
+   width is refused. Otherwise it is refused when it is sampled inside a
+   refusal window whose width exceeds 4 W_new + 36. An abandon sampled at
+   t_a opens a window over edges t_a to t_a + W_old + 40 with width W_old
+   (edge t_a holds the new frame of a ``sof`` error). An abandon inside an
+   open window moves its end to the later of the two and keeps the larger
+   width. The rise of ``bist_busy`` during a frame or flush opens a window in
+   the same way.
 5. A start of frame that also has ``pix_eol`` is an ``eol`` error. The frame
    does not start and the rows it would carry are dropped.
 6. The column checks (``eol``, ``long``) apply to the other pixels of a frame.

@@ -138,6 +138,7 @@ module frame_ctrl (
   logic [12:0] raw_row;
   logic        last_row;
   logic [12:0] refuse_timer;
+  logic [11:0] refuse_width;     // widest frame abandoned in the open window
   logic [12:0] next_f_row;
   logic [12:0] next_p_row;
   logic        next_last;
@@ -164,6 +165,7 @@ module frame_ctrl (
   logic sof_seen;
   logic sof_error;
   logic narrow;
+  logic [12:0] refuse_length;
   logic width_error;
   logic start_try;
   logic start;
@@ -187,13 +189,15 @@ module frame_ctrl (
     open_pixel = pixel & ~flushing & (gap == 4'd0);
 
     // Start of frame
+    refuse_length = {1'b0, cur_width} + 13'd40;
     sof_seen = open_pixel & in_sof & in_cfg_valid;
     sof_error = sof_seen & receiving;
-    narrow = {3'b000, cur_width} > in_width_limit;
+    narrow = (receiving & ({3'b000, cur_width} > in_width_limit))
+           | ((refuse_timer != 13'd0) & ({3'b000, refuse_width} > in_width_limit));
     if (pending) begin
       width_error = sof_seen & (in_width != cur_width);
     end else begin
-      width_error = sof_seen & narrow & (receiving | (refuse_timer != 13'd0));
+      width_error = sof_seen & narrow;
     end
     start_try = sof_seen & ~width_error;
     start = start_try & ~in_eol;
@@ -340,8 +344,10 @@ module frame_ctrl (
         last_row <= next_last;
       end
 
+      // An abandon inside an open window keeps the later end and the wider
+      // width, because the filler of the wider frame can still be running.
       if (abandon_frame | abandon_bist) begin
-        refuse_timer <= {1'b0, cur_width} + 13'd40;
+        refuse_timer <= (refuse_timer > refuse_length) ? refuse_timer - 13'd1 : refuse_length;
       end else if (refuse_timer != 13'd0) begin
         refuse_timer <= refuse_timer - 13'd1;
       end
@@ -365,6 +371,10 @@ module frame_ctrl (
       cur_phase <= in_phase;
       cur_t1 <= in_t1;
       cur_t2 <= in_t2;
+    end
+
+    if ((abandon_frame | abandon_bist) & ((refuse_timer == 13'd0) | (cur_width > refuse_width))) begin
+      refuse_width <= cur_width;
     end
 
     if (frame_done) begin
