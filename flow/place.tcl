@@ -21,13 +21,14 @@ place_design_pins
 # cut is applied here, so that repair does not chase a shift-only path.
 set_false_path -setup -from [get_ports scan_in*]
 
-# SCAN ENABLE TREE
-# scan_en is held low in the functional modes, where repair does not see its
-# load and would take its buffers out. Its pins are split by location into
-# groups of SCAN_ENABLE_LEAF_FANOUT, each driven by a buffer at the group's
-# centre, and the buffers again the same way, until one level fits on the
-# port. The tree is built on the first placement, moves with its loads in the
-# second, and is kept out of repair.
+# TEST PIN TREES
+# scan_en and test_mode are held constant in the functional modes, where
+# repair does not see their loads and would take their buffers out. Their
+# pins are split by location into groups of a leaf fanout, each driven by a
+# buffer at the group's centre, and the buffers again the same way, until one
+# level fits on the port. A tree is built on the first placement, moves with
+# its loads in the second, and is kept out of repair. test_mode reaches few
+# pins, but they are spread over the die (the clock gates of every bank).
 proc split_by_location {pins size} {
   if {[llength $pins] <= $size} {
     return [list $pins]
@@ -40,12 +41,12 @@ proc split_by_location {pins size} {
   return [concat [split_by_location [lrange $pins 0 [expr {$half - 1}]] $size] [split_by_location [lrange $pins $half end] $size]]
 }
 
-proc buffer_level {pins master level} {
-  global block SCAN_ENABLE_LEAF_FANOUT
+proc buffer_level {port pins master level size} {
+  global block
   set drivers {}
   set group_index 0
-  foreach group [split_by_location $pins $SCAN_ENABLE_LEAF_FANOUT] {
-    set name "scan_en_buffer_${level}_$group_index"
+  foreach group [split_by_location $pins $size] {
+    set name "${port}_buffer_${level}_$group_index"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
@@ -62,30 +63,32 @@ proc buffer_level {pins master level} {
     set y [expr {$y / [llength $group]}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend ::scan_enable_tree $buffer $net
+    lappend ::test_pin_tree $buffer $net
     lappend drivers [list [$buffer findITerm A] $x $y]
     incr group_index
   }
   return $drivers
 }
 
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-set pins {}
-foreach iterm [$scan_enable_net getITerms] {
-  lassign [$iterm getAvgXY] found x y
-  lappend pins [list $iterm $x $y]
-}
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set scan_enable_tree {}
-set level 0
-while {[llength $pins] > $SCAN_ENABLE_LEAF_FANOUT} {
-  set pins [buffer_level $pins $buffer_master $level]
-  incr level
+set test_pin_tree {}
+foreach {port size} [list scan_en $SCAN_ENABLE_LEAF_FANOUT test_mode $TEST_MODE_LEAF_FANOUT] {
+  set port_net [[$block findBTerm $port] getNet]
+  set pins {}
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm $x $y]
+  }
+  set level 0
+  while {[llength $pins] > $size} {
+    set pins [buffer_level $port $pins $buffer_master $level $size]
+    incr level
+  }
+  foreach pin $pins {
+    [lindex $pin 0] connect $port_net
+  }
 }
-foreach pin $pins {
-  [lindex $pin 0] connect $scan_enable_net
-}
-foreach object $scan_enable_tree {
+foreach object $test_pin_tree {
   $object setDoNotTouch 1
 }
 

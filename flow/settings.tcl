@@ -37,6 +37,7 @@ set SCAN_REG_CHAIN 11              ;# the chain of the reg_clk flops
 set SCAN_FIRST_STAGE_PATTERN {*meta_q*}
 set SCAN_GATE_CELL AND2x2_ASAP7_75t_L
 set SCAN_ENABLE_LEAF_FANOUT 32
+set TEST_MODE_LEAF_FANOUT 3
 
 # PLACEMENT
 set PLACE_DENSITY 0.62
