@@ -23,3 +23,6 @@ EQUIV_RUN = tools/equiv/run.sh
 CELL_MODELS     = gatesyn models $(addprefix --lib ,$(1)) -o $(2)
 SIM_RUN         = poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ps/1ps
 SIM_NETLIST_RUN = $(call SIM_RUN,$(1),$(2)) -nospecify
+
+# $(call SIM_PARAM,NAME,VALUE) sets a parameter of the top.
+SIM_PARAM       = -G $(1)=$(2)
