@@ -13,6 +13,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 -include tests/cases.mk
+include tests/d4.mk
 
 .PHONY: all model-test bench early check-floorplan ci signoff clean
 
@@ -30,7 +31,7 @@ early: $(BUILD)/flow/place.def
 check-floorplan: $(BUILD)/flow/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl
 
-ci: model-test bench place equiv early check-floorplan
+ci: model-test bench bench-d4 place equiv early check-floorplan
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
 
 # The whole sign-off, then the project's own checks, which run even when
