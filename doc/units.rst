@@ -105,7 +105,10 @@ Memory wrappers
 (``ce`` and not ``we``) at edge e gives ``rdata`` after e; ``rdata`` is unknown
 in every other cycle. Each bank loads its capture register for a macro at
 edge e+1 only when that macro was read at edge e, judged at the macro's own
-pins (after the test mux), so BIST reads are captured the same way.
+pins (after the test mux), so BIST reads are captured the same way. The load
+enable is a clock gate (``clock_gate``, test enable ``test_mode``) on the
+capture register's clock, one per macro, so nothing but wire and buffers lies
+between a macro output and its capture flop.
 
 BIST collar
 -----------
@@ -113,7 +116,12 @@ BIST collar
 ``mbist_collar`` serves one bank (parameters ``WIDTH_A`` and ``WIDTH_B`` for
 its wide and narrow macro). It re-registers the controller's command in local
 flops every cycle, and the only test logic at each macro input is a 2:1 mux
-whose BIST leg starts at one of those flops.
+whose BIST leg starts at one of those flops. Each mux is a ``test_mux``
+instance, one kit AND-OR cell (``AO22x1``, since the kit has no 2:1
+multiplexer cell) with the functional input and ``~mode_q`` on one pair and
+the command flop and ``mode_q`` on the other. Synthesis keeps the cell,
+repair may only resize it, and placement puts it beside the macro pin that
+it drives.
 
 =========================================== =========================================
 port                                        meaning
