@@ -12,7 +12,8 @@ SRAM macros, memory BIST and full scan.
 
 Ports, registers and their outcomes are given in the interface specification.
 This document gives the algorithm, the stores, the frame
-timing, the latency, the clocking and the floorplan.
+timing, the latency, the clocking and the plan of the floorplan, whose
+figures are in the Floorplan note.
 
 Algorithm in fixed point
 ------------------------
@@ -257,10 +258,20 @@ error k cycles after an end of line (k <= 4), the first slot not taken is
 column W+k-1 of that row. Output rows that had sent no pixel are not sent,
 including rows of an earlier frame that the abandoned one was carrying.
 A new frame's first output pixel comes at least 4(W+8)+40 cycles after its
-start of frame, which is after the filler ends for every width that the frame
-before could have had, except a new frame narrower than a quarter of the old
-one: a start of frame that arrives within W_old + 40 cycles of the abandoning
-pixel with W_old > 4 W_new + 36 is refused as a ``width`` error.
+start of frame. The filler ends at most W_old + 34 cycles after the abandoning
+pixel, so only a frame narrower than about a quarter of the abandoned one can
+reach it. Each abandon opens a refusal window over the W_old + 40 cycles after
+the abandoning pixel, and a start of frame inside the window is refused as a
+``width`` error when the window's width exceeds 4 W_new + 36. An abandon while
+a window is open keeps the later of the two ends and the larger of the two
+widths.
+
+The window must outlive a later abandon because a frame taken inside it can be
+abandoned before it sends anything. For example, a 2,048-pixel frame cut after
+the first pixel of an output row fills until 2,082 cycles after the cut. A
+504-pixel frame is taken at the cut, and a 128-pixel frame that cuts it 200
+cycles later would send its first pixel 784 cycles after the first cut if only
+the latest window counted.
 
 FLUSH
 ~~~~~
@@ -326,108 +337,40 @@ during reset. Datapath registers carry no reset.
 Floorplan
 ---------
 
-Data flows west to east, so the floorplan follows the pipeline: pixel input
-and frame timing in a west strip, the raw store, the first pass, the
-color-difference store, and the second pass with the output registers at the
-east edge. The register block sits at the north edge between the stores, the
-BIST controller at the south edge, and the clock enters at the south center.
-
-Outline
-~~~~~~~
-
-The outline is a rectangle twice as wide as tall, sized for 52% utilization
-(cells, taps and macros over the core) from the synthesized netlist, with
-every flop counted at the area of its scan twin. The figures below come from
-run place-1 of the run table (commit bb72803).
-
-=================================== ==========================
-item                                value
-=================================== ==========================
-standard cells, scan flops at scan  7,403.7 um2
-size
-macros (4 x 351, 8 x 702, 4 x 1,405  12,640.3 um2
-less rounding)
-taps                                6,786
-die                                 282.42 x 141.21 um
-core (1.08 um margin)               280.26 x 139.05 um
-utilization at the floorplan        51.94%
-=================================== ==========================
-
-The die height H solves ``(2H - 2m)(H - 2m) = A / 0.52`` for the margin m and
-the area A of cells, taps and macros, rounded to whole rows.
-
-Regions
-~~~~~~~
-
-=========================== ================ ========================================
-region                      x (um)           contents
-=========================== ================ ========================================
-west strip                  1.08 - 17.19     pixel input registers, frame timing
-raw store                   17.19 - 103.56   banks 0-1 flush north, 2-3 flush south
-first pass                  103.56 - 150.58  direction units, normalization, register
-                                             block (north), BIST controller (south)
-color-difference store      150.58 - 253.68  two pairs of macro columns, flush south
-second pass                 253.68 - 281.34  window, second pass, RGB rebuild, output
-=========================== ================ ========================================
-
-- Each raw-store row is 64-bit macro (MY), channel, 32-bit macro (R0),
-  32-bit macro (MY), channel, 64-bit macro (R0), so the two macros of a bank
-  face one channel.
-- Each color-difference column holds one bank's 256x128 macro with the other
-  bank's 256x64 above it. The two columns of a pair face one channel, which
-  serves two banks.
-- Channels are 18.108 um and the west strip 16.11 um. With 2 um halos the
-  narrowest row beside a macro is 14.04 um, at least the 14 um that a row
-  needs to get taps. The widths are 18 and 16 um rounded up by two sites,
-  because the rows are cut on the site grid and 18 um gives 13.99 um rows.
-- In each color-difference column the 256x64 macro stands two M4 tracks
-  (0.528 um) above the 256x128 macro. Abutted, the upper macro's lowest
-  output pin, 48 nm above its edge, had no legal exit on M4.
-- The corridor north of the color-difference columns is 12.50 um, under
-  14 um plus the halo, so it is blocked for placement and its rows are cut
-  back. It serves routing only.
-- Macros are obstructed on M1 to M4, so wires across them use M5 to M7.
-
-Power grid
-~~~~~~~~~~
-
-M1 rails (doubled on M2), M5 straps at 5.4 um and M6 straps at 10.8 um to
-lift the rail current, M7 straps of 0.544 um at 10.8 um, and an M8/M9 mesh
-at 21.6 um that carries the supply pins on M9. Each metal step has its own
-via connection, because stacked vias from M6 to M9 left M7 pads wider than
-the layer allows. The macros' M4 supply bars are joined by M5 straps at
-1.8 um over each macro, since a macro draws 4 to 6 mW in the workload. Static
-drop is judged with 1.0, 1.5 and 2.5 mW for the 32-, 64- and 128-bit macros,
-so every drop figure is an estimate. Run route-2 gave 1.41% on VDD and 1.50%
-on VSS against the 2% limit.
+Data flows west to east, and the floorplan follows the pipeline: the pixel
+input, the raw store, the first pass, the color-difference store and the
+second pass with the output registers at the east edge. The register port
+is on the north edge and the test pins are on the south edge. The Floorplan
+note derives the outline (section Outline), gives the regions, the macro
+places, the channels and the north corridor (section Regions and macros),
+the pins (section Pins) and the power grid with its static drop (section
+Power grid).
 
 Clocking
 ~~~~~~~~
 
-``clk`` has one tree from the south center. The 16 macro clock pins are taken
-off before the tree is built and hung on the register tree afterwards, so
-that the macros are not clocked early on a tree of their own. ``reg_clk``
-has a small tree at the north edge near the register block. Port registers
-on the west and east edges must arrive near the mean clock arrival, which
-the port budgets count from. In shift mode both clocks run at 5 ns from the
-same tester clock.
+``clk`` and ``reg_clk`` each have one tree. The Floorplan note (section
+Clocks and scan chains) gives their entry points and how the macro clock
+pins join the ``clk`` tree. Port registers on the west and east edges must
+arrive near the mean clock arrival, which the port budgets count from. In
+shift mode both clocks run at 5 ns from the same tester clock.
 
 Scan
 ~~~~
 
 Every flop is swapped to its scan twin after the floorplan and stitched by
 location after the first placement into 12 chains. Chains 0 to 10 hold the
-``clk`` flops (867 each in place-1) and chain 11 the 252 ``reg_clk`` flops,
-so no chain mixes clocks and no lockup latch is needed. No chain ends on the
-first stage of a synchronizer. ASAP7's scan flop has only QN, so each flop
-inverts the chain.
+``clk`` flops and chain 11 the ``reg_clk`` flops, so no chain mixes clocks
+and no lockup latch is needed. No chain ends on the first stage of a
+synchronizer. ASAP7's scan flop has only QN, so each flop inverts the chain.
+The Floorplan note (section Clocks and scan chains) gives the order of the
+chains across the regions.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the commit that records run route-2, and the outline
-with it: a die of 282.42 x 141.21 um (39,881 um2), a core of 280.26 x
-139.05 um, 51.94% utilization at the floorplan. The floorplan keeps this
-outline and stops if a later netlist would need another size. From here on
+with it (Floorplan note, section Outline). The floorplan keeps this outline
+and stops if a later netlist would need another size. From here on
 an RTL change needs a reason from a report, a review finding or a failing
 test.
