@@ -26,3 +26,5 @@ SIM_NETLIST_RUN = $(call SIM_RUN,$(1),$(2)) -nospecify
 
 # $(call SIM_PARAM,NAME,VALUE) sets a parameter of the top.
 SIM_PARAM       = -G $(1)=$(2)
+# $(call SIM_DEFINE,NAME) defines a macro.
+SIM_DEFINE      = -D $(1)
