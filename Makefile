@@ -36,9 +36,12 @@ ci: model-test bench bench-d4 place equiv early check-floorplan
 
 # The whole sign-off, then the project's own checks, which run even when
 # the sign-off fails so that every miss is seen in one pass.
+# SIGNOFF_ARGS adds options, such as --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff: gds handoff
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

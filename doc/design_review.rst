@@ -139,6 +139,45 @@ their plusargs (``test=NAME``).
        the write is not acknowledged while the core is in reset. The core
        takes it only while no frame is being received.
      - ``test=resets`` (``rst_n`` in each cycle of the FLUSH transfer)
+   * - S5
+     - A 2,048 x 8 frame was cut by a start of frame one pixel into its first
+       output row, leaving 2,047 filler pixels. The 504-pixel frame that cut
+       it was cut 200 cycles later by a 128 x 8 frame. The refusal rule
+       looked only at the latest abandon (504 <= 4 x 128 + 36), so the narrow
+       frame was taken, its first pixel came inside the filler and the
+       output row ended after 877 pixels.
+     - medium
+     - An abandon inside an open refusal window keeps the later end and the
+       wider width.
+     - model tests ``abandon_chain_wide_mid_narrow``,
+       ``abandon_chain_every_delay``, ``abandon_chains_random`` and
+       ``refusal_window_edges``; ``test=errors`` (the same chain)
+   * - S6
+     - The one 2:1 test mux at each macro input could not be found in the
+       netlist. Synthesis merged the collar's select into the functional
+       logic (1 to 6 cells deep), and the capture enable put a hold mux
+       between each macro output and its capture flop. The MBIST path check
+       proved the rule only as a function.
+     - medium
+     - Each macro input bit selects through one kept AND-OR cell
+       (``test_mux``) placed at the pin, and each capture register is
+       enabled by a clock gate. The check walks the routed netlist: one
+       selection cell past buffers and inverters, its legs from the
+       functional cone and the collar, the mode flop reaching nothing else,
+       only buffers after each macro output, each mux within 8 um of its pin.
+     - own check ``check-mbist`` in ``make signoff``; sign-off fault
+       ``second_select`` (a second select-driven cell makes it fail);
+       run record closure-1 gives the macro path slacks before and after
+   * - S7
+     - The first-pass unit was compared with the model at 4 to 8 directions
+       only in its own bench, which was not kept, so the top level ran only
+       at 8.
+     - low
+     - The bench takes the direction count, and cases at four directions are
+       generated from the model.
+     - ``make bench-d4`` (``test=workload`` and ``test=gaps`` at
+       ``DIRECTIONS`` = 4, in CI); cell counts at 4, 6 and 8 in run record
+       synth-2
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to
