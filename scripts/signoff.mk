@@ -1,7 +1,7 @@
 # The project's own sign-off checks on the finished layout. Each runs even
 # when an earlier one fails, and own-checks fails if any of them does.
 
-OWN_CHECKS := check-floorplan-final check-mbist scan-sim-final reset-sim
+OWN_CHECKS := check-floorplan-final check-mbist scan-sim-final reset-sim handoff-readback
 
 .PHONY: own-checks check-floorplan-final check-mbist scan-sim-final
 
@@ -24,7 +24,9 @@ MBIST_NETLIST ?= $(FLOW_DIR)/final.v
 MBIST_DEF     ?= $(FLOW_DIR)/final.def
 MACRO_LEFS    := $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-check-mbist: $(MBIST_NETLIST) $(MBIST_DEF) scripts/check_mbist.py
+# The layout files are not prerequisites, so that the check can run on a copy
+# of the build without remaking them. A missing file fails the check.
+check-mbist:
 	@mkdir -p $(CHECKS_DIR)/mbist
 	@python3 scripts/check_mbist.py --netlist $(MBIST_NETLIST) --liberty $(CHECK_LIBERTY) \
 	  $(if $(MBIST_DEF),--def $(MBIST_DEF) --lef $(MACRO_LEFS)) > $(CHECKS_DIR)/mbist/check.log; \

@@ -106,7 +106,7 @@ reason = "every candidate is clipped to 4095, and the reciprocal divide of 4095 
 # OWN CHECKS
 [[fault]]
 name = "second_select"
-build = "python3 scripts/faults/second_select.py build/flow/final.v build/checks/second_select.v"
-command = "make check-mbist MBIST_NETLIST=build/checks/second_select.v MBIST_DEF="
+build = "python3 scripts/faults/second_select.py build/flow/final.v build/flow/final.v"
+command = "make check-mbist MBIST_DEF="
 says = "functional leg of"
 needs = ["build/flow/final.v"]
