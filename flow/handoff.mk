@@ -3,14 +3,15 @@
 # writes the views that do not depend on the corner.
 
 HANDOFF_DIR    := $(BUILD)/handoff
-HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl rtl/reg_block.sv $(wildcard constraints/*.sdc)
+HANDOFF_MODES  := func mbist shift
 
 HANDOFF_COMMON := $(addprefix $(HANDOFF_DIR)/,demosaic.lef demosaic.v demosaic_pg.v \
-  demosaic_func.sdc demosaic_mbist.sdc demosaic_shift.sdc scan_chains.txt mbist_status.txt)
-HANDOFF_SLOW   := $(addprefix $(HANDOFF_DIR)/,demosaic_slow.spef demosaic_func_slow.lib demosaic_shift_slow.lib)
-HANDOFF_FAST   := $(addprefix $(HANDOFF_DIR)/,demosaic_fast.spef demosaic_func_fast.lib demosaic_shift_fast.lib)
+  $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode).sdc) scan_chains.txt scan_order.txt mbist_status.txt)
+HANDOFF_SLOW   := $(addprefix $(HANDOFF_DIR)/,demosaic_slow.spef $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode)_slow.lib))
+HANDOFF_FAST   := $(addprefix $(HANDOFF_DIR)/,demosaic_fast.spef $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode)_fast.lib))
 
-.PHONY: handoff
+.PHONY: handoff handoff-readback
 
 handoff: $(HANDOFF_DIR)/demosaic.gds $(HANDOFF_COMMON) $(HANDOFF_SLOW) $(HANDOFF_FAST)
 	@cat $(HANDOFF_DIR)/work/*/timing.txt
@@ -29,3 +30,53 @@ $(HANDOFF_FAST) &: $(HANDOFF_DIR)/inputs.sha
 $(HANDOFF_DIR)/demosaic.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# READ-BACK
+# The views are read as the chip team reads them, each in a fresh session of
+# the open tools: the LEF with the GDS in KLayout, and the netlist, SPEF and
+# SDC, then the Liberty view, in the open timer for every mode and corner.
+# READBACK_FROM can name a copy of the views to read instead.
+READBACK_FROM    ?= $(HANDOFF_DIR)
+READBACK_DIR     := $(READBACK_FROM)/readback
+READBACK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+READBACK_SIGNOFF := $(BUILD)/signoff/demosaic/report.json
+
+readback_tag = $(if $(filter slow,$(1)),SS,FF)
+readback_libs = $(foreach vt,LVT SLVT,\
+  $(READBACK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(call readback_tag,$(1))_nldm_220123.lib \
+  $(foreach group,AO_$(vt)_%_nldm_211120 INVBUF_$(vt)_%_nldm_220122 OA_$(vt)_%_nldm_211120 SIMPLE_$(vt)_%_nldm_211120,\
+    $(READBACK_LIB_DIR)/asap7sc7p5t_$(subst %,$(call readback_tag,$(1)),$(group)).lib.gz)) \
+  $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(READBACK_LIB_DIR)/$(macro).lib)
+
+READBACK_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+
+handoff-readback: $(READBACK_DIR)/layout.txt $(READBACK_DIR)/table.txt
+	@grep -h '^readback' $(READBACK_DIR)/*.log
+
+$(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demosaic.gds $(READBACK_FROM)/demosaic.v scripts/readback_layout.py
+	@mkdir -p $(@D)
+	$(BACKEND_PYTHON) scripts/readback_layout.py --lef $(READBACK_FROM)/demosaic.lef --gds $(READBACK_FROM)/demosaic.gds \
+	  --netlist $(READBACK_FROM)/demosaic.v --report $@ > $(READBACK_DIR)/layout.log 2>&1 || { rm -f $@; tail -20 $(READBACK_DIR)/layout.log; exit 1; }
+
+# Each report is removed when its session finds a fault, so that make runs
+# the session again next time.
+READBACK_SDC  := $(foreach mode,$(HANDOFF_MODES),$(READBACK_FROM)/demosaic_$(mode).sdc)
+READBACK_SPEF := $(READBACK_FROM)/demosaic_slow.spef $(READBACK_FROM)/demosaic_fast.spef
+
+$(READBACK_DIR)/netlist_%.txt: $(READBACK_FROM)/demosaic.v $(READBACK_SDC) $(READBACK_SPEF) scripts/readback_netlist.tcl
+	@mkdir -p $(@D)
+	READBACK_FROM=$(READBACK_FROM) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+	  LIBERTY_FILES="$(call readback_libs,$(word 2,$(subst _, ,$*)))" \
+	  sta -no_splash -threads $(THREADS) -exit scripts/readback_netlist.tcl > $(READBACK_DIR)/netlist_$*.log 2>&1 \
+	  || { rm -f $@; grep -v '^Warning 1212' $(READBACK_DIR)/netlist_$*.log | tail -20; exit 1; }
+
+$(READBACK_DIR)/model_%.txt: $(READBACK_FROM)/demosaic_%.lib $(READBACK_FROM)/demosaic.v $(READBACK_SDC) scripts/readback_model.tcl
+	@mkdir -p $(@D)
+	READBACK_FROM=$(READBACK_FROM) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+	  LIBERTY_FILES="$(call readback_libs,$(word 2,$(subst _, ,$*)))" \
+	  sta -no_splash -threads $(THREADS) -exit scripts/readback_model.tcl > $(READBACK_DIR)/model_$*.log 2>&1 \
+	  || { rm -f $@; grep -v '^Warning 1212' $(READBACK_DIR)/model_$*.log | tail -20; exit 1; }
+
+$(READBACK_DIR)/table.txt: $(foreach view,$(READBACK_VIEWS),$(READBACK_DIR)/netlist_$(view).txt $(READBACK_DIR)/model_$(view).txt) scripts/readback_table.py
+	python3 scripts/readback_table.py --dir $(READBACK_DIR) --signoff $(READBACK_SIGNOFF) --modes $(HANDOFF_MODES) --out $@ \
+	  || { rm -f $@; exit 1; }

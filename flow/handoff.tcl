@@ -39,9 +39,9 @@ set_wire_values
 
 # CONSTRAINTS
 # Each mode is read under its own name. The timing views come from further
-# modes (func_model, shift_model) read from copies without set_driving_cell,
+# modes (func_model and so on) read from copies without set_driving_cell,
 # because the timing model would otherwise add that cell's delay at the clock
-# port into every arc. The mbist mode differs from func only inside the block.
+# port into every arc.
 set work_dir $handoff_dir/work/$corner
 file mkdir $work_dir
 
@@ -78,7 +78,7 @@ if {$common_views} {
     read_checked_sdc $mode constraints/$mode.sdc
   }
 }
-set model_modes {func shift}
+set model_modes $MODES
 copy_without_driving_cells constraints/demosaic.sdc $work_dir/demosaic.sdc
 foreach mode $model_modes {
   copy_without_driving_cells constraints/$mode.sdc $work_dir/$mode.sdc [list constraints/demosaic.sdc $work_dir/demosaic.sdc]
@@ -93,11 +93,49 @@ write_spef $handoff_dir/demosaic_$corner.spef
 read_spef -name $corner $handoff_dir/demosaic_$corner.spef
 
 # TIMING VIEWS
+# The views come out with the typical conditions of the macro views (0.70 V,
+# 25 C), so the corner's own are written over them. A chip tool that scales
+# delays between conditions would otherwise rescale the SS and FF figures.
+proc library_conditions {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set conditions {}
+  foreach key {nom_process nom_temperature nom_voltage} {
+    if {![regexp "\\m$key\\s*:\\s*(\[-0-9.\]+)" $text -> value]} {
+      error "$file gives no $key"
+    }
+    dict set conditions $key $value
+  }
+  return $conditions
+}
+
+proc set_library_conditions {file conditions} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  dict for {key value} $conditions {
+    if {![regsub -line "^(\\s*$key\\s*:\\s*)\[-0-9.\]+" $text "\\1$value" text]} {
+      error "$file has no $key line"
+    }
+  }
+  set voltage [dict get $conditions nom_voltage]
+  if {![regsub -line {^(\s*voltage_map\s*\(\s*"VDD"\s*,\s*)[-0-9.]+} $text "\\1$voltage" text]} {
+    error "$file has no voltage_map for VDD"
+  }
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
+
+set conditions [library_conditions [lindex $corner_libs 0]]
 set slack [open $work_dir/timing.txt w]
 foreach mode $model_modes {
   set scene ${mode}_$corner
+  set view $handoff_dir/demosaic_$scene.lib
   define_scene $scene -mode ${mode}_model -liberty $corner_libs -spef $corner
-  write_timing_model -scene $scene -library_name demosaic_$scene $handoff_dir/demosaic_$scene.lib
+  write_timing_model -scene $scene -library_name demosaic_$scene $view
+  set_library_conditions $view $conditions
   puts $slack "$scene setup [scene_slack $scene max] hold [scene_slack $scene min]"
 }
 close $slack
@@ -243,8 +281,13 @@ proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
+# The summary gives each chain's ends and length. The order file lists every
+# flop from scan_in on, and whether the bit shifted in reaches its SI
+# complemented.
 set map [open $handoff_dir/scan_chains.txt w]
+set order [open $handoff_dir/scan_order.txt w]
 puts $map [format "%-5s %-12s %-13s %-8s %5s %-7s %s" chain in out clock flops inverts "first flop, last flop"]
+puts $order [format "%-5s %8s %-11s %s" chain position complement flop]
 for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   set in_port "scan_in\[$index\]"
   lassign [next_on_chain [[$block findBTerm $in_port] getNet]] flop inversions out_port
@@ -253,6 +296,7 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   while {$flop ne "NULL"} {
     set last $flop
     incr flops
+    puts $order [format "%-5d %8d %-11s %s" $index $flops [expr {$inversions % 2 ? "yes" : "no"}] [plain_name $flop]]
     incr inversions
     lassign [next_on_chain [[$flop findITerm QN] getNet]] flop extra out_port
     incr inversions $extra
@@ -264,27 +308,106 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
   puts $map [format "%-5d %-12s %-13s %-8s %5d %-7s %s %s" $index $in_port $out_port [clock_port $first] $flops $inverts [plain_name $first] [plain_name $last]]
 }
 close $map
+close $order
 
 # MBIST STATUS MAP
-# Macro i reports in bit 16+i of BIST_STATUS. It is found by its store, bank
-# and side.
-set map [open $handoff_dir/mbist_status.txt w]
-puts $map [format "%-4s %-4s %-16s %s" bit i master instance]
-set rows {}
-set found 0
+# Each bit of reg_rdata is followed back, one register stage at a time, until
+# a stage reaches a macro's clock pin (its read data). A BIST_STATUS macro bit
+# reaches exactly one macro there, through the capture and fail registers of
+# its collar. Scan inputs are not followed, because every chain would reach
+# every macro.
+set macro_instances [dict create]
 foreach inst [design_macros] {
-  set name [plain_name $inst]
-  if {![regexp {^u_(raw|cd)_store\.g_bank\[([0-3])\]\.u_bank\.u_ram_(wide|narrow)\.} $name -> store bank side]} {
+  dict set macro_instances [plain_name $inst] $inst
+}
+
+proc data_inputs {cell} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {CLK SI SE}} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Returns the register stages crossed and the macros first reached.
+proc macros_behind {start} {
+  global macro_instances
+  set seen [dict create]
+  set front [list $start]
+  for {set stage 1} {$stage <= 16 && [llength $front]} {incr stage} {
+    set found {}
+    set ahead {}
+    foreach pin [get_fanin -to $front -startpoints_only -trace_arcs all] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[dict exists $macro_instances $name]} {
+        lappend found $name
+      } else {
+        lappend ahead {*}[data_inputs $cell]
+      }
+    }
+    if {[llength $found]} {
+      return [list $stage [lsort $found]]
+    }
+    set front $ahead
+  }
+  return {0 {}}
+}
+
+# The register address is taken from the RTL, which the netlist does not keep.
+set rtl [open rtl/reg_block.sv]
+set found_address [regexp {ADDR_BIST_STATUS\s*=\s*8'h([0-9A-Fa-f]+)} [read $rtl] -> status_address]
+close $rtl
+if {!$found_address} {
+  error "rtl/reg_block.sv gives no ADDR_BIST_STATUS"
+}
+
+lassign [macros_behind [get_ports mbist_fail]] fail_stages fail_macros
+if {[llength $fail_macros] != [dict size $macro_instances]} {
+  error "mbist_fail reaches [llength $fail_macros] of [dict size $macro_instances] macros"
+}
+
+set rows {}
+set bits [llength [get_ports reg_rdata*]]
+for {set bit 0} {$bit < $bits} {incr bit} {
+  lassign [macros_behind [get_ports "reg_rdata\[$bit\]"]] stages macros
+  if {[llength $macros] != 1} {
+    continue
+  }
+  set name [lindex $macros 0]
+  if {![regexp {^u_(raw|cd)_store\.g_bank\[([0-9]+)\]\.} $name -> store bank]} {
     error "macro $name is in no store bank"
   }
-  set macro [expr {($store eq "cd" ? 8 : 0) + 2 * $bank + ($side eq "narrow")}]
-  lappend rows [list $macro [format "%-4d %-4d %-16s %s" [expr {16 + $macro}] $macro [[$inst getMaster] getName] $name]]
-  incr found
+  set master [[dict get $macro_instances $name] getMaster]
+  set width 0
+  foreach mterm [$master getMTerms] {
+    if {[string match {rd_out*} [$mterm getName]]} {
+      incr width
+    }
+  }
+  lappend rows [list $bit $name $store $bank $width [$master getName] $stages]
 }
-foreach row [lsort -integer -index 0 $rows] {
-  puts $map [lindex $row 1]
+
+set covered [lsort -unique [lmap row $rows {lindex $row 1}]]
+if {[llength $rows] != [dict size $macro_instances] || [llength $covered] != [dict size $macro_instances]} {
+  error "[llength $rows] register bits name [llength $covered] of [dict size $macro_instances] macros"
+}
+
+set map [open $handoff_dir/mbist_status.txt w]
+puts $map "register BIST_STATUS at 0x$status_address, read on reg_rdata"
+puts $map "fail pin mbist_fail, OR of every macro ($fail_stages register stages)"
+puts $map [format "%-4s %-5s %-4s %-5s %-16s %-10s %s" bit store bank width master fail_pin instance]
+foreach row $rows {
+  lassign $row bit name store bank width master stages
+  puts $map [format "%-4d %-5s %-4d %-5d %-16s %-10s %s" $bit $store $bank $width $master mbist_fail $name]
 }
 close $map
-if {$found != 16} {
-  error "found $found macros, not 16"
-}
