@@ -241,7 +241,8 @@ Status returns from the core over a second free-running handshake. The core
 gathers every framing error event since the last word it sent, so no event
 is lost, and the register domain ORs the flags of every word into STATUS. A
 flag is readable at most 16 ``reg_clk`` cycles after the edge that sampled
-the erroneous pixel. FRAME_SEQ, CORE_CONFIG_VALID, PENDING and FLUSHING are
+the erroneous pixel, unless the core is reset within that time (see Core
+reset alone). FRAME_SEQ, CORE_CONFIG_VALID, PENDING and FLUSHING are
 copied from the latest word and lag the core by as much.
 
 FLUSH
@@ -345,7 +346,11 @@ until the first pixel of a new frame.
   acts after the reset. A run in progress stops. While the core is in reset,
   BUSY, DONE, FAIL, MACRO_FAIL, PENDING, FLUSHING and CORE_CONFIG_VALID read
   0, and ``mbist_done`` and ``mbist_fail`` are low.
-- Framing flags already in STATUS stay set.
+- Framing flags already in STATUS stay set. A framing event sampled fewer
+  than 16 ``reg_clk`` cycles (72 ``clk`` cycles) before ``rst_n`` falls may
+  be lost, because the reset clears the word that the core is gathering and
+  the status transfer in flight. An event sampled earlier is always in
+  STATUS.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
