@@ -81,7 +81,15 @@ foreach line [split $text \n] {
     continue
   }
   set gates {}
-  foreach start [get_fanin -to [get_pins $name] -startpoints_only] {
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint eq ""} {
+    lappend faults "endpoint $name is not in the netlist"
+    continue
+  }
+  foreach start [get_fanin -to $endpoint -startpoints_only] {
     if {![get_property $start is_register_clock]} {
       set gates {}
       break
@@ -130,6 +138,36 @@ proc port_slack {port side} {
   return [slack_text [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
+# A scan port whose flops all lie behind a clock gate held open by its test
+# enable has no path here either. Its gates are returned, or nothing.
+proc port_behind_open_gates {port} {
+  if {[get_property $port direction] eq "input"} {
+    set clock_pins {}
+    foreach end [get_fanout -from $port -endpoints_only] {
+      set cell [get_cells -quiet -of_objects $end]
+      if {$cell eq ""} {
+        return {}
+      }
+      lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
+    }
+  } else {
+    set clock_pins [get_fanin -to $port -startpoints_only]
+  }
+  set gates {}
+  foreach pin $clock_pins {
+    if {![get_property $pin is_register_clock]} {
+      return {}
+    }
+    set gate [held_open_gate $pin]
+    if {$gate eq ""} {
+      return {}
+    }
+    lappend gates $gate
+  }
+  return [lsort -unique $gates]
+}
+
+set untimed_ports [dict create]
 set rows {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
@@ -151,8 +189,16 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set setup [port_slack $port max]
     set hold [port_slack $port min]
     if {$setup eq "-" && $hold eq "-"} {
-      lappend faults "port $name is not constrained"
-      lappend rows [list $name $direction unconstrained - -]
+      set gates [port_behind_open_gates $port]
+      if {[llength $gates]} {
+        lappend rows [list $name $direction behind_held_gate - -]
+        foreach gate $gates {
+          dict incr untimed_ports $gate
+        }
+      } else {
+        lappend faults "port $name is not constrained"
+        lappend rows [list $name $direction unconstrained - -]
+      }
     } else {
       lappend rows [list $name $direction timed $setup $hold]
     }
@@ -169,6 +215,9 @@ foreach row $rows {
 }
 dict for {gate count} $untimed {
   puts $out "untimed $count endpoints behind $gate, held open by its test enable"
+}
+dict for {gate count} $untimed_ports {
+  puts $out "untimed $count ports behind $gate, held open by its test enable"
 }
 foreach fault $faults {
   puts $out "fault $fault"
