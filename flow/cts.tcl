@@ -146,7 +146,7 @@ report_checks -path_delay min -scenes func_slow -group_path_count 20 -format end
 # the difference between placement estimates and routed wires.
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 check_macros

@@ -22,7 +22,7 @@ report_scene_slack $report groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
