@@ -14,19 +14,18 @@ the pins, the power grid and what the chip must keep around each instance
 are in the Floorplan note. These notes give what the chip team needs to
 connect, time and test the three instances.
 
-The released layout is run clean-1 (commit 99b847e), which passed sign-off.
-Figures marked clean-1 come from placement and timing and will be replaced by
-those of the next layout, which keeps the outline, the macros, the grid and
-the pin edges.
+The released layout is run closure-1, a sign-off from a clean checkout.
+Figures marked closure-1 come from its layout, its sign-off report and the
+read-back of its views.
 
 Views
 -----
 
 ``make handoff`` writes the views from the final routed database into
 ``build/handoff/``, and rebuilds the layout first if any of its inputs has
-changed. The timing views are written in one session for each corner,
-because with both corners loaded the fast view would take the slow
-clock-to-output delays.
+changed. The timing views and parasitics are written in one session for
+each corner, because with both corners loaded the fast view would take the
+slow clock-to-output delays.
 
 =============================== ==========================================================
 file                            content
@@ -38,7 +37,7 @@ file                            content
 ``demosaic_slow.spef``          parasitics for the SS corner
 ``demosaic_fast.spef``          parasitics for the FF corner
 ``demosaic_func_slow.lib``      timing view, functional mode, SS (0.63 V, 100 C)
-``demosaic_func_fast.lib``      timing view, functional mode, FF
+``demosaic_func_fast.lib``      timing view, functional mode, FF (0.77 V, 0 C)
 ``demosaic_mbist_slow.lib``     timing view, MBIST mode, SS
 ``demosaic_mbist_fast.lib``     timing view, MBIST mode, FF
 ``demosaic_shift_slow.lib``     timing view, scan shift, SS
@@ -46,17 +45,61 @@ file                            content
 ``demosaic_func.sdc``           block constraints, functional mode
 ``demosaic_mbist.sdc``          block constraints, MBIST mode
 ``demosaic_shift.sdc``          block constraints, scan shift
-``scan_chains.txt``             each chain's pins, clock, length and end flops
-``scan_order.txt``              every flop of every chain in order from ``scan_in``, and
+``scan_chains.txt``             each chain's scan ports, clock, length, inversion and end
+                                flops
+``scan_order.txt``              every flop by chain and position from ``scan_in``, and
                                 whether the shifted bit reaches it complemented
-``mbist_status.txt``            BIST_STATUS bit of each macro, traced in the final netlist
+``mbist_status.txt``            each BIST_STATUS macro bit with its store, bank, word
+                                width, macro master, fail pin and macro instance
 =============================== ==========================================================
 
-The scan and MBIST maps are traced from the database on every run, so they
-follow any change of the layout and take precedence over the tables below.
+The scan maps are traced along the stitched chains in the database, and the
+MBIST map from each ``reg_rdata`` bit back through the register stages to
+the one macro that it reaches. Its header gives the register address
+(BIST_STATUS at 0x07) and the depth of ``mbist_fail`` (OR of every macro,
+7 register stages). The maps follow any change of the layout and take
+precedence over the tables below.
 
-Neighbors and budgets
----------------------
+Read-back
+---------
+
+``make handoff-readback`` reads the views as the chip team will, each in a
+fresh session of the open tools. It is one of the project's own checks
+after the sign-off, and it fails on any message while reading, any
+unmatched object and any missing arc.
+
+- KLayout reads the LEF, with the kit's layer map, and the GDS. Every LEF
+  pin must have a labelled pin shape on the same layer at the same place in
+  the GDS, no GDS pin may lack a LEF pin, and the outlines must be equal.
+- The open timer reads the netlist, the SPEF of the corner and the
+  stand-alone SDC of each mode. A ``source`` line or a path into a tool
+  folder in the SDC is a fault, and so is a port that is neither a clock,
+  constant, unconnected nor on a timed path.
+- A second timer session reads each mode's Liberty view alone, with the
+  block's clocks, drivers and loads and propagated clocks. Its pins and
+  conditions must equal the netlist ports and the corner's libraries, and
+  every port that the netlist times must have an arc of the same side.
+
+In closure-1 every session passes:
+
+============================ =====================================================
+session                      result
+============================ =====================================================
+LEF and GDS                  163 LEF pins on their GDS shapes, outline 282.42 x
+                             141.21 um
+func and mbist views         262 port arcs each, at SS and FF
+shift views                  302 port arcs each, at SS and FF
+netlist, every mode, corner  161 ports, no faults
+============================ =====================================================
+
+Pins
+----
+
+The pin edges and layers are fixed (Floorplan note, section Pins). The
+positions along an edge come from the pin placer and may move between
+layouts, so the LEF of the release is the reference for them. The seven
+``reg_wdata`` bits that no register reads (31 to 28 and 15 to 13) have pin
+shapes without metal and no arc in the views.
 
 Every port budget counts from the mean clock arrival at the block's own port
 registers (a reference pin in the SDC), so the chip must time the block with
@@ -84,27 +127,52 @@ test controller ``mbist_done``, ``mbist_fail``             ``reg_clk`` 2.5 ns ou
 The time inside the block is the period (889 ps, 4.0 ns, or 5.0 ns in
 shift) less the outside budget and the 27 ps setup uncertainty. ``test_mode``,
 ``scan_en`` and the scan pins are timed for setup in shift only, and the
-BIST pins at the 4.0 ns of ``reg_clk``.
+BIST pins at the 4.0 ns of ``reg_clk``. Each instance has its own register
+port with a four-phase handshake (Interface specification, section Register
+port), so the chip's register fabric needs one request and acknowledge pair
+per instance.
 
 The pixel and RGB budgets assume that both neighbors abut the block, with
-short wires between the port registers of adjacent blocks. In clean-1 the
-worst RGB output path leaves 280 ps of slack at SS inside the block.
-Each instance has its own register port with a four-phase handshake
-(Interface specification, section Register port), so the chip's register
-fabric needs one request and acknowledge pair per instance.
-
-The mean arrival of the block's clocks at its port registers in clean-1 was:
+short wires between the port registers of adjacent blocks. The mean arrival
+of the block's clocks at its port registers in closure-1 is:
 
 =========== ============= ============= =============
 clock       SS (ps)       TT (ps)       FF (ps)
 =========== ============= ============= =============
-``clk``     192.5         141.7         113.6
-``reg_clk`` 80.7          59.3          47.1
+``clk``     187.2         137.7         110.1
+``reg_clk`` 70.1          51.6          41.0
 =========== ============= ============= =============
 
-The port registers of ``clk`` lie within 4.1 ps of the mean at every corner,
+The port registers of ``clk`` lie within 9.8 ps of the mean at every corner,
 against the 44.45 ps allowed. The neighbors' port registers must be clocked
 near the same arrival, or the difference comes out of the 355 ps budgets.
+
+The port timing of the func views in closure-1 is below, in ps. For inputs
+the two figures of a corner are the largest setup and hold times at the pin
+against the edge at the clock pin, and for outputs the largest and smallest
+clock-to-output delay. The last two columns are the worst port slack
+through the netlist, setup at SS and hold at FF. The mbist views are equal.
+
+==================================================== =========== ====== ===== ===== ===== ======== =======
+ports                                                clock       SS     SS    FF    FF    slack SS hold FF
+==================================================== =========== ====== ===== ===== ===== ======== =======
+``pix_*``                                            ``clk``     13.7   108.3 -7.5  63.9  +308.5   +18.9
+``rgb_*``                                            ``clk``     372.9  273.1 209.7 158.4 +297.4   +51.0
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 49.9   21.3  22.4  20.5  +1,855.8 +4.1
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 202.2  168.2 109.3 92.9  +1,824.3 +47.3
+``reg_rst_n``                                        ``reg_clk`` -3.1   none  -4.9  none  +1,872.4 none
+``rst_n``                                            ``clk``     -76.7  none  -49.8 none  +615.9   none
+``scan_in[10:0]``                                    ``clk``     none   110.8 none  67.3  none     +15.5
+``scan_in[11]``                                      ``reg_clk`` none   24.2  none  16.5  none     +8.0
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 245.1  222.1 136.1 128.5 +1,279.3 +81.0
+==================================================== =========== ====== ===== ===== ===== ======== =======
+
+In func ``test_mode``, ``scan_en`` and ``scan_out`` are constant and have no
+arc. The scan inputs have hold arcs alone, because their setup is judged in
+shift, and the resets have setup arcs alone, from their ``set_max_delay``
+bound. The shift views add setup arcs on ``test_mode``, ``scan_en`` and the
+scan inputs, and clock-to-output arcs on the scan outputs (at most 397.2 ps
+at SS).
 
 Clocks and resets
 -----------------
@@ -141,45 +209,69 @@ crossings between the block's two clocks, which a flat chip run needs and a
 run on the timing views does not. The timing views are written from the same
 constraints without their ``set_driving_cell`` lines, because otherwise
 every arc would carry the driver's delay at the clock port (about 25 ps in
-ASAP7). The hand-off of clean-1 holds timing views of func and shift only.
-Its mbist constraints differ from func only inside the block.
+ASAP7). The mbist constraints differ from func only inside the block, so the
+two modes have equal port figures.
 
-=================== ============ ============ ===================================
-slack in clean-1    setup        hold         source
-=================== ============ ============ ===================================
-func and mbist, SS  +34.5 ps     +21.8 ps     sign-off
-func and mbist, FF  +390.6 ps    +7.5 ps      sign-off
-shift, SS           +1,982.2 ps  +21.8 ps     sign-off
-shift, FF           +2,154.4 ps  +7.5 ps      sign-off
-func view, SS       +28.7 ps     +18.1 ps     session that wrote the views
-func view, FF       +387.5 ps    +5.5 ps      session that wrote the views
-=================== ============ ============ ===================================
+The block slack in closure-1 is below, in ps. The read-back uses the SPEF of
+the hand-off and sign-off its own extraction, which explains the few ps
+between them.
+
+====== ====== ============== ============= ============== =============
+mode   corner sign-off       sign-off      read-back      read-back
+              setup          hold          setup          hold
+====== ====== ============== ============= ============== =============
+func   SS     +31.1          +19.5         +27.5          +19.6
+func   FF     +399.7         +3.6          +394.1         +4.1
+mbist  SS     +31.1          +19.5         +27.5          +19.6
+mbist  FF     +399.7         +3.6          +394.1         +4.1
+shift  SS     +1,986.4       +19.5         +1,989.8       +19.6
+shift  FF     +2,187.3       +3.6          +2,191.2       +4.1
+====== ====== ============== ============= ============== =============
+
+Shift timing behind the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift ``test_mode`` holds the test enable of all 17 clock gates at 1,
+the BIST controller's gate and the 16 capture gates (one per macro). The
+open timer (OpenSTA) passes no clock edge through a clock gate whose test
+enable is held at 1. A chip timer built on it therefore leaves the flops
+behind these gates untimed in shift. In closure-1 that is 1,306 endpoints
+(154 behind the BIST controller's gate and 1,152 behind the capture gates)
+and 11 scan ports at each corner (``scan_in`` 0, 2 and 7 to 10, ``scan_out``
+0 to 2, 8 and 9).
+
+Sign-off times these flops, and its shift slacks above include
+them. In closure-1 the worst scan output path at SS (+2,247.7 ps, to
+``scan_out[8]``) starts at a capture flop behind such a gate. The shift
+views carry the arcs of the 11 ports, so a chip run on the views times
+them, while a flat run of the netlist in the open timer does not.
 
 Test pins
 ---------
 
 - ``test_mode`` is held at 1 for the whole scan test and at 0 in functional
   and BIST use. It opens the clock gates, and while it is 0 every
-  ``scan_out`` is held low.
+  ``scan_out`` is held low. It has its own buffer tree inside the block.
 - ``scan_en`` is high to shift and low to capture. It reaches both clock
   domains and has its own buffer tree inside the block.
 - Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains do not mix
-  clocks, so there are no lockup latches. Every ASAP7 scan flop has only a QN
-  output and inverts the chain, so a chain of odd length delivers its bits
-  complemented. In clean-1 every chain has an even length, and
-  ``scan_order.txt`` gives the complement at every flop.
+  clocks, so there are no lockup latches.
+- Every ASAP7 scan flop has only a QN output and inverts the chain, so a
+  chain of odd length delivers its bits complemented. In closure-1 chains 0
+  to 9 are odd and invert. ``scan_order.txt`` gives the complement at every
+  flop.
 - Each instance brings 12 chains, 36 in all. Chains of different instances
   should only be joined where they share a clock, or a lockup latch is
   needed.
 - The macros are not in the chains. They are tested by the BIST.
 
-===== =========== ================= ==========================================
-chain clock       flops (clean-1)   where the flops lie (Floorplan note)
-===== =========== ================= ==========================================
-0-9   ``clk``     868 each          raw store to color-difference store
-10    ``clk``     858               second-pass region
-11    ``reg_clk`` 252               register block
-===== =========== ================= ==========================================
+===== =========== ================= ======== ==========================================
+chain clock       flops (closure-1) inverts  where the flops lie (Floorplan note)
+===== =========== ================= ======== ==========================================
+0-9   ``clk``     869 each          yes      raw store to second pass, west to east
+10    ``clk``     860               no       second-pass region
+11    ``reg_clk`` 252               no       register block
+===== =========== ================= ======== ==========================================
 
 A write of START to BIST_CONTROL runs March C- on all 16 macros at once.
 ``mbist_done`` and ``mbist_fail`` are the DONE and FAIL bits of BIST_STATUS,
@@ -203,16 +295,17 @@ Power and IR drop
 -----------------
 
 The block has one supply domain and no power switch. ``VDD`` and ``VSS`` are
-its M9 straps (Floorplan note, section Power grid). In clean-1 one instance
-drew 107.2 mW at TT in the sustained workload (321.7 mW for three), of which
-76.8 mW is the macros' figure from their abstract views.
+its M9 straps (Floorplan note, section Power grid). In closure-1 one
+instance draws 105.3 mW at TT in the sustained workload (316.0 mW for
+three), of which 76.8 mW is the macros'.
 
 The 2% static drop per rail covers the block and the chip together, because
-their drops add. The block's share is not agreed yet. In clean-1 the block
-alone uses 1.50% (10.5 mV of the 0.70 V of that analysis) with ideal supplies
-at its M9 pins. If the block keeps that share, the chip grid may drop 0.50%
-(3.5 mV) up to the M9 pins of each instance. A smaller block share would need
-a denser block grid and a new layout.
+their drops add. The block's share is still to be agreed. In closure-1 the
+block alone uses 1.39% on VDD and 1.48% on VSS (10.3 mV of the 0.70 V of
+that analysis) with ideal supplies at its M9 pins. If the block keeps that
+share, the chip grid may drop 0.52% (3.7 mV) up to the M9 pins of each
+instance. A smaller block share would need a denser block grid and a new
+layout.
 
 Estimates
 ---------
@@ -221,26 +314,27 @@ The SRAM macros are the open platform's abstract models, with one typical
 timing view and no layout. They stand in the GDS as empty cells
 (``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128``), which the chip
 team must fill with the memories that it builds. Their timing is derated by
-10% at both corners in place of slow and fast views, and their power is the
-workload power of their typical view (4.2 to 5.7 mW each in clean-1). Every
-timing figure through a macro, the power and every drop figure are therefore
-estimates.
+10% at both corners in place of slow and fast views. Their power is the
+workload power of the typical view (3.2 mW each) plus the 1.0, 1.5 or
+2.5 mW per macro that the requirements give. Every timing figure through a
+macro, the power and every drop figure are therefore estimates.
 
 What is not verified
 --------------------
 
-- The read-back of the views into the open tools (``make
-  handoff-readback``) was not run on the views of clean-1, and the timing
-  views were not compared with a flat run of the block inside a chip.
-  They leave out exceptions given with ``-to`` or ``-through``, which the
-  constraints use only between the block's own registers.
+- The timing views were not compared with a flat run of the block inside a
+  chip. They leave out exceptions given with ``-to`` or ``-through``, which
+  the constraints use only between the block's own registers.
+- The reference pins of the port delays in the SDC are chosen at SS.
+- The scan and MBIST maps are traced in the final database and were not
+  read back against the delivered netlist.
 - The platform's extraction rules hold a single process model, so the SS and
   FF parasitics differ in name only.
-- The LEF abstract reads cleanly with the technology LEF (163 pins), but its
-  pins were not compared with the GDS.
 - ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
   pins and extracted no device, and the LVS netlist was not run against the
   GDS outside it.
 - The DRC deck judged 87 of the die's 435 windows.
+- The abstract blocks M9 over the whole outline around the supply pins. It
+  was not read by a chip router.
 - No neighbor LEF was available, so the abutment of the pixel and RGB pins
   with defect correction and color correction was not checked.
