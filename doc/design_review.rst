@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it, working concrete cases through it. A second
 set of cases (S1 to S4) came later from a reading of the plan and the
-requirements. Each row gives the failing case, its severity, the fix now in
+requirements, and a third (S5 to S11) from a reading of the signed-off
+design, its documents and its run records. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -151,7 +152,8 @@ their plusargs (``test=NAME``).
        wider width.
      - model tests ``abandon_chain_wide_mid_narrow``,
        ``abandon_chain_every_delay``, ``abandon_chains_random`` and
-       ``refusal_window_edges``; ``test=errors`` (the same chain)
+       ``refusal_window_edges``; ``test=errors`` (the same chain, and the
+       variant ended by an eol error)
    * - S6
      - The one 2:1 test mux at each macro input could not be found in the
        netlist. Synthesis merged the collar's select into the functional
@@ -178,6 +180,45 @@ their plusargs (``test=NAME``).
      - ``make bench-d4`` (``test=workload`` and ``test=gaps`` at
        ``DIRECTIONS`` = 4, in CI); cell counts at 4, 6 and 8 in run record
        synth-2
+   * - S8
+     - A framing flag sampled up to 23 ``clk`` cycles before ``rst_n`` fell
+       never reached STATUS, against the flat promise of 16 ``reg_clk``
+       cycles. The core reset clears the word being gathered and the status
+       transfer in flight.
+     - low
+     - The interface specification (Core reset alone, Status) allows the
+       loss for an event sampled fewer than 72 ``clk`` cycles before
+       ``rst_n`` falls, as it already did around the register reset. A core
+       that delivered the word across its own reset was not taken.
+     - ``test=status_reset`` (either outcome below edge 72, the flag
+       required from 72)
+   * - S9
+     - Overlapping minimum-length resets, START and FLUSH against frames,
+       flushes and starts of frame at every ``reg_clk`` phase, and a
+       minimum reset of each domain in each cycle of the status transfer
+       were not run.
+     - medium
+     - None needed. The runs found no fault beyond S8.
+     - ``test=overlap``, ``test=meetings``, ``test=status_reset``
+   * - S10
+     - A W1C write and a new event on the same flag in the same ``reg_clk``
+       cycle. The order is not visible at the ports.
+     - low
+     - None. The bench holds the bounds on both sides of the event, and the
+       same-edge order is listed in the Verification note as not covered.
+     - ``test=meetings`` (W1C of EOL from 8 cycles before to 80 after a new
+       eol error)
+   * - S11
+     - Two mutants survived the sign-off draw: a bank-select bit of the raw
+       store and the BIST controller's clock-gate enable stuck at 1.
+     - low
+     - None in the design. Both were shown equivalent in function by
+       co-simulation against the original (no output difference over 10
+       million cycles) and stay listed. The next draw left a capture gate
+       on the inverted clock, which a new write-recovery fault in the SRAM
+       model now catches.
+     - Verification note, section Mutants; ``test=bist_stuck`` with
+       ``+recovery_inst``
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to
