@@ -68,3 +68,43 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 39,881 (die), 8,012 (cells)
      - clean-1
+   * - handoff-1
+     - 2cf8ceb
+     - hand-off views of clean-1 read back
+     - +28.8 (read-back)
+     - 0
+     - +6.0 (FF, read-back)
+     -
+     -
+     -
+     - handoff-1
+   * - synth-2
+     - 1260acb
+     - synthesis at 4, 6 and 8 directions
+     - -217 (estimate, unrepaired)
+     -
+     -
+     -
+     -
+     - 18,994 (cells, 8 directions)
+     - synth-2
+   * - closure-1
+     - 1260acb
+     - clean checkout to GDS, SIGNOFF PASS, own checks and read-back pass
+     - +32.5
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die), 7,961 (cells)
+     - closure-1
+   * - handoff-2
+     - 1260acb
+     - hand-off views of closure-1 read back
+     - +25.9 (read-back)
+     - 0
+     - +7.8 (FF, read-back)
+     -
+     -
+     -
+     - handoff-2
