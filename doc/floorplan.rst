@@ -23,8 +23,8 @@ of macros (A = 20,253.5 um2), and the core margin is four rows (1.08 um)::
     W = 2H = 282.42 um, 5,190 sites                ->  core 280.26 x 139.05 um
 
 The floorplan stops if a netlist would need a core more than one point of
-utilization away. In closure-1 the netlist (43,362 cells, 9,802 flops)
-fills 51.74% at the floorplan and 53.36% after repair.
+utilization away. In closure-1 the netlist (43,346 cells and 16 macros,
+9,802 flops) fills 51.74% at the floorplan and 53.37% after repair.
 
 Regions and macros
 ------------------
@@ -36,8 +36,9 @@ channels, and the remaining 74.68 um is split 51:30 between the passes.
 =========== =============== ====== =============================================
 region      x (um)          width  flops placed there in closure-1
 =========== =============== ====== =============================================
-west strip  1.08 - 17.19    16.11  none (taps and the 15 pixel port buffers)
-raw store   17.19 - 103.56  86.38  first pass (1,809 of 2,008), raw window (497)
+west strip  1.08 - 17.19    16.11  none (taps, the 15 pixel port buffers and two
+                                   hold buffers on ``pix_sof``)
+raw store   17.19 - 103.56  86.38  first pass (1,805 of 2,008), raw window (497)
                                    and pixel input registers between the macro
                                    rows, raw capture registers (384) in the
                                    channels
@@ -45,8 +46,8 @@ first pass  103.56 - 150.58 47.02  refinement (1,718 of 2,035), frame control
                                    (662), color-difference window (284),
                                    register block (354) and BIST controller (55)
                                    at the north edge
-cd store    150.58 - 253.68 103.10 bank hold entries (1,388), capture registers
-                                   (639), color-difference window (332)
+cd store    150.58 - 253.68 103.10 bank hold entries (1,392), capture registers
+                                   (635), color-difference window (332)
 second pass 253.68 - 281.34 27.66  bank hold entries (535) and capture registers
                                    (131), refinement (188), RGB rebuild (72),
                                    output registers (110)
@@ -125,7 +126,8 @@ slices of equal count, one chain each. Chain 11 holds the 252 ``reg_clk``
 flops. In closure-1 chains 0 to 9 hold 869 flops and chain 10 holds 860.
 Chains 0 to 2 lie in the raw store, 4 and 5 in the first pass, 7 and 8 in
 the color-difference store and 10 in the second pass, while 3, 6 and 9 span
-the borders.
+the borders. Chain 7 also has 36 flops in the first pass, and chain 10 has 28
+in the color-difference store.
 
 What the chip must keep
 -----------------------

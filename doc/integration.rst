@@ -139,11 +139,11 @@ of the block's clocks at its port registers in closure-1 is:
 =========== ============= ============= =============
 clock       SS (ps)       TT (ps)       FF (ps)
 =========== ============= ============= =============
-``clk``     187.2         137.7         110.1
-``reg_clk`` 70.1          51.6          41.0
+``clk``     187.3         137.7         110.1
+``reg_clk`` 70.1          51.7          41.1
 =========== ============= ============= =============
 
-The port registers of ``clk`` lie within 9.8 ps of the mean at every corner,
+The port registers of ``clk`` lie within 9.5 ps of the mean at every corner,
 against the 44.45 ps allowed. The neighbors' port registers must be clocked
 near the same arrival, or the difference comes out of the 355 ps budgets.
 
@@ -156,22 +156,22 @@ through the netlist, setup at SS and hold at FF. The mbist views are equal.
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     13.7   108.3 -7.5  63.9  +308.5   +18.9
-``rgb_*``                                            ``clk``     372.9  273.1 209.7 158.4 +297.4   +51.0
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 49.9   21.3  22.4  20.5  +1,855.8 +4.1
-``reg_ack``, ``reg_rdata``                           ``reg_clk`` 202.2  168.2 109.3 92.9  +1,824.3 +47.3
-``reg_rst_n``                                        ``reg_clk`` -3.1   none  -4.9  none  +1,872.4 none
-``rst_n``                                            ``clk``     -76.7  none  -49.8 none  +615.9   none
-``scan_in[10:0]``                                    ``clk``     none   110.8 none  67.3  none     +15.5
-``scan_in[11]``                                      ``reg_clk`` none   24.2  none  16.5  none     +8.0
-``mbist_done``, ``mbist_fail``                       ``reg_clk`` 245.1  222.1 136.1 128.5 +1,279.3 +81.0
+``pix_*``                                            ``clk``     12.2   110.4 -9.2  65.4  +310.1   +17.4
+``rgb_*``                                            ``clk``     375.7  272.7 208.9 158.1 +294.3   +50.8
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 40.9   10.6  18.6  13.6  +1,865.0 +11.1
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 206.1  168.1 111.1 92.8  +1,820.3 +47.2
+``reg_rst_n``                                        ``reg_clk`` -2.9   none  -4.9  none  +1,872.3 none
+``rst_n``                                            ``clk``     -74.8  none  -48.4 none  +614.7   none
+``scan_in[10:0]``                                    ``clk``     none   114.9 none  69.2  none     +13.5
+``scan_in[11]``                                      ``reg_clk`` none   24.4  none  16.7  none     +7.8
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 246.1  222.2 136.6 128.6 +1,278.4 +81.2
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
 In func ``test_mode``, ``scan_en`` and ``scan_out`` are constant and have no
 arc. The scan inputs have hold arcs alone, because their setup is judged in
 shift, and the resets have setup arcs alone, from their ``set_max_delay``
 bound. The shift views add setup arcs on ``test_mode``, ``scan_en`` and the
-scan inputs, and clock-to-output arcs on the scan outputs (at most 397.2 ps
+scan inputs, and clock-to-output arcs on the scan outputs (at most 396.0 ps
 at SS).
 
 Clocks and resets
@@ -220,12 +220,12 @@ between them.
 mode   corner sign-off       sign-off      read-back      read-back
               setup          hold          setup          hold
 ====== ====== ============== ============= ============== =============
-func   SS     +31.1          +19.5         +27.5          +19.6
-func   FF     +399.7         +3.6          +394.1         +4.1
-mbist  SS     +31.1          +19.5         +27.5          +19.6
-mbist  FF     +399.7         +3.6          +394.1         +4.1
-shift  SS     +1,986.4       +19.5         +1,989.8       +19.6
-shift  FF     +2,187.3       +3.6          +2,191.2       +4.1
+func   SS     +32.5          +19.6         +25.9          +19.3
+func   FF     +396.6         +8.1          +394.8         +7.8
+mbist  SS     +32.5          +19.6         +25.9          +19.3
+mbist  FF     +396.6         +8.1          +394.8         +7.8
+shift  SS     +1,984.3       +19.6         +1,988.1       +19.3
+shift  FF     +2,186.1       +8.1          +2,190.0       +7.8
 ====== ====== ============== ============= ============== =============
 
 Shift timing behind the clock gates
@@ -241,8 +241,8 @@ and 11 scan ports at each corner (``scan_in`` 0, 2 and 7 to 10, ``scan_out``
 0 to 2, 8 and 9).
 
 Sign-off times these flops, and its shift slacks above include
-them. In closure-1 the worst scan output path at SS (+2,247.7 ps, to
-``scan_out[8]``) starts at a capture flop behind such a gate. The shift
+them. In closure-1 the worst scan output path at SS (+2,253.6 ps, to
+``scan_out[0]``) starts at a capture flop behind such a gate. The shift
 views carry the arcs of the 11 ports, so a chip run on the views times
 them, while a flat run of the netlist in the open timer does not.
 
@@ -269,7 +269,7 @@ Test pins
 chain clock       flops (closure-1) inverts  where the flops lie (Floorplan note)
 ===== =========== ================= ======== ==========================================
 0-9   ``clk``     869 each          yes      raw store to second pass, west to east
-10    ``clk``     860               no       second-pass region
+10    ``clk``     860               no       second pass (832) and cd store (28)
 11    ``reg_clk`` 252               no       register block
 ===== =========== ================= ======== ==========================================
 
