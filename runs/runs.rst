@@ -108,3 +108,13 @@ left empty where the run stopped earlier.
      -
      -
      - handoff-2
+   * - release-1
+     - 04f7772
+     - release 1.0: clean checkout to GDS, ``--release`` SIGNOFF PASS, own checks and read-back pass
+     - +32.5
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die), 7,961 (cells)
+     - release-1
