@@ -17,7 +17,8 @@ directions cells    registers area (um2)   SLVT cells   unrepaired slack
 8          43,362   9,802     18,994       675 (1.6%)   -217 ps
 ========== ======== ========= ============ ============ ==================
 
-The slack is the synthesis tool's own estimate with ideal clocks and wires
+The cell counts include the 16 macros; the sign-off command counts 43,346
+cells at 8 directions without them. The slack is the synthesis tool's own estimate with ideal clocks and wires
 by fan-out, before any repair, and is not a layout figure. Each direction
 unit costs about 1,000 cells and 160 registers, so 8 remains the setting
 nearest the planned 50,000 cells. Placement and repair bring the count at 8
