@@ -127,16 +127,33 @@ proc check_supplies {} {
   }
 }
 
-# PINS
-proc place_design_pins {} {
-  global PIN_LAYERS_WEST_EAST PIN_LAYERS_NORTH_SOUTH
-  set_io_pin_constraint -pin_names [get_ports {pix_*}] -region left:*
-  set_io_pin_constraint -pin_names [get_ports {rgb_*}] -region right:*
-  set_io_pin_constraint -pin_names [get_ports {reg_*}] -region top:*
-  set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_* mbist_*}] -region bottom:*
-  place_pins -hor_layers $PIN_LAYERS_WEST_EAST -ver_layers $PIN_LAYERS_NORTH_SOUTH -corner_avoidance 2
+# PIN SLOTS
+# A slot is a multiple of the M4 and M6 track pitches, so that the west and
+# east pins alternate between M4 and M6 in a fixed pattern, and at least one
+# row high, so that each port register can take its own row. In database
+# units, as are the positions below.
+proc pin_slot {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m4_step [[$tech findLayer M4] getPitch]
+  set m6_step [[$tech findLayer M6] getPitch]
+  set common_step $m4_step
+  while {$common_step % $m6_step} {
+    incr common_step $m4_step
+  }
+  set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+  return [expr {int(ceil(double($row_step) / $common_step)) * $common_step}]
 }
 
+proc track_near {layer axis position} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set first [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $first}]
+  return [expr {$first + round(double($position - $first) / $step) * $step}]
+}
+
+# STAGES
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb

@@ -244,11 +244,8 @@ tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_maste
   -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 
 # PINS
-# The core clock enters at the south centre, the register clock at the north
-# edge above the first pass, where the register block sits.
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pin -pin_name reg_clk -layer M5 -location [list [expr {($raw_right + $cd_left) / 2}] $die_height] -force_to_die_boundary
-place_design_pins
+# Every signal port but the scan pins, which follow the chains at placement.
+source flow/pins.tcl
 
 # SCAN FLOPS AND POWER GRID
 source flow/scan_swap.tcl

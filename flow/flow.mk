@@ -10,10 +10,10 @@ FLOW_DIR   := $(BUILD)/flow
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/demosaic.sdc tools/tools.mk
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
-PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
 
-.PHONY: synth floorplan place place-reports FORCE
+.PHONY: synth floorplan place place-reports pin-table FORCE
 
 synth: $(SYNTH_DIR)/demosaic.v
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -48,6 +48,11 @@ $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.odb &: $(FLOW_DIR)/floorplan.sha
 
 $(FLOW_DIR)/place.def $(FLOW_DIR)/place.odb &: $(FLOW_DIR)/place.sha
 	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+
+# The pin table of the integration notes is the placement stage's pin plan.
+# The floorplan check and the read-back hold the layout and the LEF to it.
+pin-table: $(FLOW_DIR)/place.def
+	cp $(FLOW_DIR)/pin_table.rst doc/pin_table.rst
 
 # Timing of the placed design by mode, with a global route for congestion in
 # the functional one, and a picture.

@@ -12,9 +12,102 @@ set dbu [$block getDbUnitsPerMicron]
 # A quick spread without timing, only to give the flops places for stitching.
 global_placement -skip_io -density $PLACE_DENSITY
 
+# PORT REGISTERS AT THEIR PINS
+# Each pixel or RGB port and each reset pin has a single flop behind it, an
+# input through single-load cells (in_valid has its reset gate) and an output
+# through buffers and inverters alone. That flop is placed at the core edge
+# beside its pin and held there through the timing-driven placement, so that
+# the abutting blocks see a register at the boundary, and the chains are cut
+# with it in place.
+proc port_register {term} {
+  set input [expr {[$term getIoType] eq "INPUT"}]
+  set net [$term getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+      if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        lappend ends $iterm
+      }
+    }
+    if {[llength $ends] != 1} {
+      return ""
+    }
+    set inst [[lindex $ends 0] getInst]
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]]} {
+      return [expr {!$input || [[lindex $ends 0] getMTerm] eq [$master findMTerm D] ? $inst : ""}]
+    }
+    if {$input} {
+      set net [[$inst findITerm Y] getNet]
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set core [$block getCoreArea]
+set port_registers {}
+foreach term [$block getBTerms] {
+  if {![string match pix_* [$term getName]] && ![string match rgb_* [$term getName]] && [$term getName] ni {rst_n reg_rst_n}} continue
+  set inst [port_register $term]
+  if {$inst eq ""} {
+    error "port [$term getName] does not reach a single flop through buffers"
+  }
+  set pin [$term getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$pin_x <= [$core xMin]} {
+    $inst setLocation [$core xMin] [expr {$pin_y - $height / 2}]
+  } elseif {$pin_x >= [$core xMax]} {
+    $inst setLocation [expr {[$core xMax] - $width}] [expr {$pin_y - $height / 2}]
+  } elseif {$pin_y >= [$core yMax]} {
+    $inst setLocation [expr {$pin_x - $width / 2}] [expr {[$core yMax] - $height}]
+  } else {
+    $inst setLocation [expr {$pin_x - $width / 2}] [$core yMin]
+  }
+  lappend port_registers $inst
+
+  # A reset pin's synchronizer keeps its second stage beside the first.
+  if {[$term getName] in {rst_n reg_rst_n}} {
+    set net [[$inst findITerm QN] getNet]
+    set second ""
+    for {set depth 0} {$depth < 4 && $second eq ""} {incr depth} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      if {[string match SDF* [[$load getMaster] getName]]} {
+        set second $load
+      } else {
+        set net [[$load findITerm Y] getNet]
+      }
+    }
+    if {$second eq ""} {
+      error "the synchronizer behind [$term getName] has no single second stage"
+    }
+    lassign [$inst getLocation] x y
+    $second setLocation [expr {$x + $width}] $y
+    lappend port_registers $second
+  }
+}
+detailed_placement
+foreach inst $port_registers {
+  $inst setPlacementStatus FIRM
+}
+puts "port registers at their pins: [llength $port_registers]"
+
 # SCAN CHAINS AND PINS
 source flow/scan_stitch.tcl
-place_design_pins
+source flow/scan_pins.tcl
 
 # The functional constraints cut the setup paths from the scan inputs only
 # when those inputs have loads, which the chains give them just now. The same
@@ -140,6 +233,11 @@ check_placement -verbose
 check_macros
 global_connect
 check_supplies
+
+# Later legalization may nudge the port registers again.
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # CONSTRAINTS
 # The chains are stitched, so every flop input now has a driver.
