@@ -28,8 +28,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # MODE
 if {$sdc_mode eq "shift"} {
-  # Scan shift: clock gates open and test-only muxes select the scan path.
-  set_case_analysis 1 [get_ports test_mode]
+  # Scan shift: test_mode is high, which opens the clock gates and passes
+  # each chain's end through its scan output gate. The value is set only at
+  # those gates. Held at the port, it would also reach the clock gates' SE
+  # pins, where the timer then disables the gate's rising clock arc and
+  # leaves every register behind the gate unclocked. Left free there, the
+  # gates pass the clock on both edges, as an open gate does.
+  set scan_out_gates [get_pins -quiet scan_out_gate_*/B]
+  if {[llength $scan_out_gates]} {
+    set_case_analysis 1 $scan_out_gates
+  }
 } else {
   # Functional and BIST capture: no scan path is ever selected.
   set_case_analysis 0 [get_ports test_mode]
