@@ -5,6 +5,9 @@ BUILD   ?= build
 THREADS ?= 4
 CONFIG  := signoff/demosaic.toml
 
+# Committed contract of the port positions
+PIN_TABLE := doc/pin_table.rst
+
 # TOOL COMMANDS AND FLOW STAGES
 include tools/tools.mk
 include flow/flow.mk
@@ -28,8 +31,10 @@ bench:
 early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
+# The pins are placed before timing-driven placement and stay fixed after it,
+# so the placed layout is held to the pin table already.
 check-floorplan: $(BUILD)/flow/place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)
 
 ci: model-test bench bench-d4 place equiv early check-floorplan
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def

@@ -53,10 +53,12 @@ READBACK_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(m
 handoff-readback: $(READBACK_DIR)/layout.txt $(READBACK_DIR)/table.txt
 	@grep -h '^readback' $(READBACK_DIR)/*.log
 
-$(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demosaic.gds $(READBACK_FROM)/demosaic.v scripts/readback_layout.py
+$(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demosaic.gds $(READBACK_FROM)/demosaic.v $(PIN_TABLE) \
+  scripts/readback_layout.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	$(BACKEND_PYTHON) scripts/readback_layout.py --lef $(READBACK_FROM)/demosaic.lef --gds $(READBACK_FROM)/demosaic.gds \
-	  --netlist $(READBACK_FROM)/demosaic.v --report $@ > $(READBACK_DIR)/layout.log 2>&1 || { rm -f $@; tail -20 $(READBACK_DIR)/layout.log; exit 1; }
+	  --netlist $(READBACK_FROM)/demosaic.v --pin-table $(PIN_TABLE) --report $@ > $(READBACK_DIR)/layout.log 2>&1 \
+	  || { rm -f $@; tail -20 $(READBACK_DIR)/layout.log; exit 1; }
 
 # Each report is removed when its session finds a fault, so that make runs
 # the session again next time.

@@ -9,6 +9,24 @@ import sys
 ALLOWED_ORIENTATIONS = {"N", "FN"}
 LAST_SIGNAL_LAYER = 7
 
+PIN_TABLE_COLUMNS = ["group", "port", "edge", "layer", "x (um)", "y (um)"]
+PIN_EDGES = ("west", "east", "north", "south")
+# The table gives three decimals, and a shape of odd width has its centre
+# on a half nanometre.
+PIN_TOLERANCE = 0.001 + 1e-6
+
+# DEF orientation as a transform of a point
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+
 
 def read_settings(path):
     settings = {}
@@ -21,6 +39,52 @@ def read_settings(path):
             value = value[1:-1].split()
         settings[match.group(1)] = value
     return settings
+
+
+def read_pin_table(path):
+    lines = open(path).read().splitlines()
+    borders = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)*\s*", line)]
+    if len(borders) != 3 or borders[1] != borders[0] + 2:
+        raise ValueError("no simple table with one header line")
+    if len({lines[index].rstrip() for index in borders}) != 1:
+        raise ValueError("border lines differ")
+    columns = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+    if len(columns) != len(PIN_TABLE_COLUMNS):
+        raise ValueError("%d columns, %d expected" % (len(columns), len(PIN_TABLE_COLUMNS)))
+
+    # Only the last column may run past its border.
+    def cells(number):
+        line = lines[number]
+        values = []
+        for index, (start, end) in enumerate(columns):
+            last = index == len(columns) - 1
+            if line[:start].strip() and index == 0:
+                raise ValueError("line %d starts left of the table" % (number + 1))
+            if not last and line[end:columns[index + 1][0]].strip():
+                raise ValueError("line %d has text between columns" % (number + 1))
+            values.append((line[start:] if last else line[start:end]).strip())
+        return values
+
+    header = cells(borders[0] + 1)
+    if header != PIN_TABLE_COLUMNS:
+        raise ValueError("header %s" % " | ".join(header))
+    rows = {}
+    for number in range(borders[1] + 1, borders[2]):
+        if not lines[number].strip():
+            continue
+        group, port, edge, layer, x, y = cells(number)
+        if not all((group, port, edge, layer, x, y)):
+            raise ValueError("line %d has an empty cell" % (number + 1))
+        if edge not in PIN_EDGES or not re.fullmatch(r"M\d+", layer):
+            raise ValueError("line %d: edge %s, layer %s" % (number + 1, edge, layer))
+        if not (re.fullmatch(r"-?\d+\.\d{3}", x) and re.fullmatch(r"-?\d+\.\d{3}", y)):
+            raise ValueError("line %d: position %s %s" % (number + 1, x, y))
+        if port in rows:
+            raise ValueError("line %d repeats port %s" % (number + 1, port))
+        rows[port] = {"group": group, "edge": edge, "layer": layer, "x": float(x), "y": float(y)}
+    if not rows:
+        raise ValueError("no rows")
+    return rows
 
 
 def read_lef_cells(paths):
@@ -82,15 +146,18 @@ def read_def(path):
         design["components"][name] = {"master": master, "status": status, "location": location, "orientation": orientation}
 
     for words in def_statements(text, "PINS"):
-        pin = {"name": words[1], "net": words[words.index("NET") + 1], "layers": [], "location": None, "direction": None, "box": None}
+        pin = {"name": words[1], "net": words[words.index("NET") + 1], "layers": [], "location": None, "direction": None, "box": None,
+               "shapes": [], "orientation": "N"}
         if "DIRECTION" in words:
             pin["direction"] = words[words.index("DIRECTION") + 1]
         for index, word in enumerate(words):
             if word == "LAYER":
                 pin["layers"].append(words[index + 1])
                 pin["box"] = [int(words[index + offset]) for offset in (3, 4, 7, 8)]
+                pin["shapes"].append((words[index + 1], pin["box"]))
             if word in ("PLACED", "FIXED"):
                 pin["location"] = (int(words[index + 2]), int(words[index + 3]))
+                pin["orientation"] = words[index + 5]
         design["pins"][pin["name"]] = pin
 
     for words in def_statements(text, "NETS"):
@@ -125,6 +192,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pin-table")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -226,6 +294,41 @@ def main():
         side = {"left": x + left == die_left, "right": x + right == die_right, "bottom": y + bottom == die_bottom, "top": y + top == die_top}
         checker.check(side[edge], "pin %s is not on the %s edge" % (name, edge))
         checker.check(all(layer in layers for layer in pin["layers"]), "pin %s is on %s" % (name, " ".join(pin["layers"])))
+
+    # PIN PLAN
+    if args.pin_table:
+        try:
+            plan = read_pin_table(args.pin_table)
+        except (OSError, ValueError) as error:
+            plan = {}
+            checker.check(False, "pin table %s: %s" % (args.pin_table, error))
+        signal_pins = {name: pin for name, pin in design["pins"].items() if pin["net"] not in ("VDD", "VSS")}
+        if plan:
+            for name in sorted(set(signal_pins) - set(plan)):
+                checker.check(False, "pin %s is not in the pin table" % name)
+            for name in sorted(set(plan) - set(signal_pins)):
+                checker.check(False, "pin %s of the pin table is not in the layout" % name)
+        as_planned = 0
+        for name in sorted(set(plan) & set(signal_pins)):
+            row = plan[name]
+            pin = signal_pins[name]
+            found = []
+            for layer, box in pin["shapes"] if pin["location"] else []:
+                corners = [ORIENTATIONS[pin["orientation"]](x, y) for x, y in ((box[0], box[1]), (box[2], box[3]))]
+                left = pin["location"][0] + min(x for x, y in corners)
+                right = pin["location"][0] + max(x for x, y in corners)
+                bottom = pin["location"][1] + min(y for x, y in corners)
+                top = pin["location"][1] + max(y for x, y in corners)
+                touched = {"west": left == die_left, "east": right == die_right, "south": bottom == die_bottom, "north": top == die_top}
+                edges = [edge for edge in PIN_EDGES if touched[edge]]
+                found.append((layer, edges, ((left + right) / 2 - die_left) / units, ((bottom + top) / 2 - die_bottom) / units))
+            matched = [shape for shape in found if shape[0] == row["layer"] and row["edge"] in shape[1]
+                       and abs(shape[2] - row["x"]) <= PIN_TOLERANCE and abs(shape[3] - row["y"]) <= PIN_TOLERANCE]
+            shapes = ", ".join("%s %s (%.4f, %.4f)" % ("/".join(edges) or "inside", layer, x, y) for layer, edges, x, y in found)
+            if checker.check(matched, "pin %s: planned %s %s (%.3f, %.3f), found %s" % (name, row["edge"], row["layer"], row["x"], row["y"], shapes or "no shape")):
+                as_planned += 1
+        if plan:
+            figures.append("pin plan: %d of %d ports as planned in %s" % (as_planned, len(signal_pins), args.pin_table))
 
     # ROUTING LAYERS
     bottom_layer = layer_number(settings["MIN_ROUTING_LAYER"])

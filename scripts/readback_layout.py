@@ -6,12 +6,15 @@ import tempfile
 
 import klayout.db as db
 
+from check_floorplan import PIN_TOLERANCE, read_pin_table
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="demosaic")
 parser.add_argument("--report", required=True)
+parser.add_argument("--pin-table")
 args = parser.parse_args()
 
 faults = []
@@ -187,6 +190,44 @@ if macro is not None and top is not None:
         if name not in lef_pins:
             faults.append(f"pin {name}: labelled in the GDS, missing from the LEF")
     lines.append(f"pins LEF {len(lef_pins)} checked {len(checked)} GDS labels {len(gds_labels)}")
+
+# PIN PLAN
+# Every signal pin of the LEF has a rectangle on the planned layer, centred
+# on the planned place.
+if args.pin_table:
+    try:
+        plan = read_pin_table(args.pin_table)
+    except (OSError, ValueError) as error:
+        plan = {}
+        faults.append(f"pin table {args.pin_table}: {error}")
+    with open(args.lef) as lef_file:
+        lef_text = lef_file.read()
+    origin = re.search(r"^\s*ORIGIN\s+([-0-9.]+)\s+([-0-9.]+)\s*;", lef_text, re.M)
+    origin_x, origin_y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+    lef_shapes = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", lef_text, re.M | re.S):
+        if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", body, re.M):
+            continue
+        shapes = lef_shapes.setdefault(name, [])
+        for layer, rects in re.findall(r"^\s*LAYER\s+(\S+)\s*;(.*?)(?=^\s*(?:LAYER|END)\b)", body, re.M | re.S):
+            for corners in re.findall(r"RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)", rects):
+                left, bottom, right, top = map(float, corners)
+                shapes.append((layer, (left + right) / 2 + origin_x, (bottom + top) / 2 + origin_y))
+    if plan:
+        for name in sorted(set(lef_shapes) - set(plan)):
+            faults.append(f"pin {name}: in the LEF, not in the pin table")
+        for name in sorted(set(plan) - set(lef_shapes)):
+            faults.append(f"pin {name}: in the pin table, not in the LEF")
+    as_planned = 0
+    for name in sorted(set(plan) & set(lef_shapes)):
+        row = plan[name]
+        if any(layer == row["layer"] and abs(x - row["x"]) <= PIN_TOLERANCE and abs(y - row["y"]) <= PIN_TOLERANCE
+               for layer, x, y in lef_shapes[name]):
+            as_planned += 1
+            continue
+        found = ", ".join(f"{layer} ({x:.4f}, {y:.4f})" for layer, x, y in lef_shapes[name]) or "no rectangle"
+        faults.append(f"pin {name}: planned {row['layer']} ({row['x']:.3f}, {row['y']:.3f}), LEF {found}")
+    lines.append(f"pin plan {args.pin_table}: {as_planned} of {len(lef_shapes)} LEF signal pins as planned")
 
 with open(args.report, "w") as report:
     for line in lines:

@@ -46,69 +46,82 @@ if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} 
 }
 
 # UNCONSTRAINED ENDPOINTS
-# The open timer passes no edge through a clock gate whose test enable is
-# held at 1, so in shift the registers behind such a gate launch nothing
-# here, although sign-off times them. An endpoint fed only by such registers
-# is listed. Any other unconstrained endpoint is a fault.
-proc held_open_gate {clock_pin} {
-  set pin $clock_pin
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      set enable [get_pins -quiet [get_full_name $cell]/SE]
-      if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "1"} {
-        return [get_full_name $cell]
-      }
-      return ""
-    }
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set pin $inputs
+# A large group is one fault line with its count and the first names.
+proc add_faults {what names} {
+  global faults
+  if {![llength $names]} {
+    return
   }
-  return ""
+  set listed [lrange $names 0 19]
+  set text "[llength $names] $what: [join $listed]"
+  if {[llength $names] > [llength $listed]} {
+    append text " and [expr {[llength $names] - [llength $listed]}] more"
+  }
+  lappend faults $text
 }
 
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
-set untimed [dict create]
+set unconstrained [dict create]
 foreach line [split $text \n] {
-  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
-    continue
-  }
-  set gates {}
-  set endpoint [get_pins -quiet $name]
-  if {$endpoint eq ""} {
-    set endpoint [get_ports -quiet $name]
-  }
-  if {$endpoint eq ""} {
-    lappend faults "endpoint $name is not in the netlist"
-    continue
-  }
-  foreach start [get_fanin -to $endpoint -startpoints_only] {
-    if {![get_property $start is_register_clock]} {
-      set gates {}
-      break
-    }
-    set gate [held_open_gate $start]
-    if {$gate eq ""} {
-      set gates {}
-      break
-    }
-    lappend gates $gate
-  }
-  if {[llength $gates]} {
-    foreach gate [lsort -unique $gates] {
-      dict incr untimed $gate
-    }
-  } else {
-    lappend faults "endpoint $name is not constrained"
+  if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+    dict set unconstrained $name 1
   }
 }
+add_faults "endpoints are not constrained" [dict keys $unconstrained]
+
+# REGISTERS
+# A register is clocked when the edge it acts on arrives at its clock pin
+# and each of its data pins is a constrained endpoint. Behind a clock gate
+# whose test enable is held at 1 only the falling edge arrives, yet the
+# clocks property of the pins, check_setup -no_clock and all_registers
+# -rise_clock still see the clock there. So the arrival is read per edge.
+set active_edges [dict create]
+set registers [all_registers -edge_triggered]
+set unclocked {}
+set no_edge 0
+set open_inputs 0
+foreach register $registers {
+  # launching edges of the cell
+  set cell [get_property $register ref_name]
+  if {![dict exists $active_edges $cell]} {
+    set edges {}
+    foreach arc_set [[get_lib_cells -of_objects $register] timing_arc_sets] {
+      if {[$arc_set role] eq "Reg Clk to Q"} {
+        foreach arc [$arc_set timing_arcs] {
+          lappend edges [$arc from_edge_name]
+        }
+      }
+    }
+    dict set active_edges $cell [lsort -unique $edges]
+  }
+
+  set edge_arrives 0
+  foreach pin [get_pins -of_objects $register -filter "is_register_clock"] {
+    if {![llength [get_property $pin clocks]]} {
+      continue
+    }
+    foreach vertex [$pin vertices] {
+      foreach edge [dict get $active_edges $cell] {
+        if {[sta::vertex_worst_arrival_path_rf $vertex $edge max] ne "NULL"} {
+          set edge_arrives 1
+        }
+      }
+    }
+  }
+  set constrained 1
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {![get_property $pin is_register_clock] && [dict exists $unconstrained [get_full_name $pin]]} {
+      set constrained 0
+    }
+  }
+
+  incr no_edge [expr {!$edge_arrives}]
+  incr open_inputs [expr {!$constrained}]
+  if {!($edge_arrives && $constrained)} {
+    lappend unclocked [get_full_name $register]
+  }
+}
+add_faults "registers are not clocked ($no_edge without their clock edge, $open_inputs with an unconstrained data pin)" $unclocked
 
 # PORTS
 # A port is a clock source, unconnected inside the block, held constant in
@@ -138,36 +151,6 @@ proc port_slack {port side} {
   return [slack_text [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
-# A scan port whose flops all lie behind a clock gate held open by its test
-# enable has no path here either. Its gates are returned, or nothing.
-proc port_behind_open_gates {port} {
-  if {[get_property $port direction] eq "input"} {
-    set clock_pins {}
-    foreach end [get_fanout -from $port -endpoints_only] {
-      set cell [get_cells -quiet -of_objects $end]
-      if {$cell eq ""} {
-        return {}
-      }
-      lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
-    }
-  } else {
-    set clock_pins [get_fanin -to $port -startpoints_only]
-  }
-  set gates {}
-  foreach pin $clock_pins {
-    if {![get_property $pin is_register_clock]} {
-      return {}
-    }
-    set gate [held_open_gate $pin]
-    if {$gate eq ""} {
-      return {}
-    }
-    lappend gates $gate
-  }
-  return [lsort -unique $gates]
-}
-
-set untimed_ports [dict create]
 set rows {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
@@ -189,16 +172,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set setup [port_slack $port max]
     set hold [port_slack $port min]
     if {$setup eq "-" && $hold eq "-"} {
-      set gates [port_behind_open_gates $port]
-      if {[llength $gates]} {
-        lappend rows [list $name $direction behind_held_gate - -]
-        foreach gate $gates {
-          dict incr untimed_ports $gate
-        }
-      } else {
-        lappend faults "port $name is not constrained"
-        lappend rows [list $name $direction unconstrained - -]
-      }
+      lappend faults "port $name is not constrained"
+      lappend rows [list $name $direction unconstrained - -]
     } else {
       lappend rows [list $name $direction timed $setup $hold]
     }
@@ -213,12 +188,7 @@ puts $out "worst hold [slack_text [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 foreach row $rows {
   puts $out "port [join $row]"
 }
-dict for {gate count} $untimed {
-  puts $out "untimed $count endpoints behind $gate, held open by its test enable"
-}
-dict for {gate count} $untimed_ports {
-  puts $out "untimed $count ports behind $gate, held open by its test enable"
-}
+puts $out "registers [llength $registers] clocked [expr {[llength $registers] - [llength $unclocked]}]"
 foreach fault $faults {
   puts $out "fault $fault"
 }

@@ -69,7 +69,6 @@ if os.path.exists(args.signoff):
         signoff = json.load(report_file).get("figures", {})
 
 faults = []
-held = []
 out = []
 
 
@@ -102,11 +101,6 @@ for mode in args.modes:
         # arc for it, on the same side.
         for port, (direction, state, setup_slack, hold_slack) in ports.items():
             figures = arcs.get(port, {})
-            # The open timer passes no edge through a clock gate whose test
-            # enable is held at 1, so such a port has arcs in the view only.
-            if state == "behind_held_gate":
-                held.append(f"{mode} {tag} {port}")
-                continue
             late = "setup" if direction == "in" else "out_max"
             early = "hold" if direction == "in" else "out_min"
             if (setup_slack is not None) != (late in figures):
@@ -151,10 +145,6 @@ for mode in args.modes:
         out.append(f"{group:40} {clock:8} {show(row[0]):>12} {show(row[1]):>12} {show(row[2]):>12} {show(row[3]):>12} {show(setup_slack):>9} {show(hold_slack):>13}")
 
 with open(args.out, "w") as table:
-    if held:
-        out.append("")
-        out.append(f"Ports with arcs in the view that the open timer does not time, behind clock gates held open in shift: {len(held)}")
-        out.extend(f"  {item}" for item in held)
     print("\n".join(out), file=table)
     for fault in faults:
         print(f"fault {fault}", file=table)

@@ -15,7 +15,7 @@ own-checks:
 
 # FLOORPLAN
 check-floorplan-final: $(FLOW_DIR)/final.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)
 
 # MEMORY TEST PATHS
 # MBIST_NETLIST and MBIST_DEF can name the placed layout instead. With an
