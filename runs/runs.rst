@@ -118,3 +118,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 39,881 (die), 7,961 (cells)
      - release-1
+   * - closure-2
+     - cfddd71
+     - pin plan and shift constraints: clean checkout to GDS, ``--record`` SIGNOFF PASS, own checks and read-back pass
+     - +40.2
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die), 7,912 (cells)
+     - closure-2
