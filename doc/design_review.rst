@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it, working concrete cases through it. A second
 set of cases (S1 to S4) came later from a reading of the plan and the
-requirements, and a third (S5 to S11) from a reading of the signed-off
-design, its documents and its run records. Each row gives the failing case, its severity, the fix now in
+requirements, a third (S5 to S11) from a reading of the signed-off
+design, its documents and its run records, and a fourth (S12 and S13) from
+a reading of the hand-off of release 1.0 from the chip's side. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -219,6 +220,35 @@ their plusargs (``test=NAME``).
        model now catches.
      - Verification note, section Mutants; ``test=bist_stuck`` with
        ``+recovery_inst``
+   * - S12
+     - The pin placer spread each interface along its edge and placement
+       moved it between layouts. In closure-1 the pixel data lay at y 92.7
+       to 95.9 um with ``pix_valid`` and ``pix_eol`` at 2.0 and ``pix_sof``
+       at 139.1, and the RGB data at 2.1 to 15.6 with ``rgb_valid`` and
+       ``rgb_eol`` at 133.7 and 129.2. Neither neighbor could plan its
+       facing pins, and each spends 355 ps on the interface.
+     - high
+     - A pin plan in the layout scripts places every signal port at a
+       derived position, each interface as one ordered group at a 0.384 um
+       slot pitch facing its registers, and the port registers stand at
+       their pins. The Integration notes give the pin table as the
+       abutment contract.
+     - floorplan check (placed and final layout) and hand-off read-back of
+       the LEF against the pin table, both seen to fail on a moved pin;
+       runs closure-2 and release-2 (port slacks before and after)
+   * - S13
+     - In shift, ``test_mode`` was held at 1 at the port. A flat run of the
+       open timer on the hand-off netlist and shift SDC then passed no
+       rising edge through the 17 clock gates and left 1,207 registers
+       unclocked (1,306 endpoints, 11 scan ports without paths), which a
+       chip team would not accept. Sign-off timed them.
+     - medium
+     - The shift constraints hold ``test_mode`` at 1 only at the 12 scan
+       output gates, so the clock gates' test enables stay free and pass
+       both edges. No design change.
+     - hand-off read-back, which fails on any unclocked register or
+       unconstrained endpoint in every mode and was seen to fail on the 1.0
+       shift SDC; runs closure-2 and release-2
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to

@@ -5,9 +5,9 @@ The block is laid out along its data flow, from the pixel input on the west
 edge through the raw store, the first pass and the color-difference store to
 the RGB output on the east edge. The register port is on the north edge and
 the test pins on the south edge. Figures from placement are those of run
-closure-1.
+closure-2.
 
-.. image:: ../runs/closure-1.png
+.. image:: ../runs/closure-2.png
    :width: 100%
 
 Outline
@@ -23,8 +23,8 @@ of macros (A = 20,253.5 um2), and the core margin is four rows (1.08 um)::
     W = 2H = 282.42 um, 5,190 sites                ->  core 280.26 x 139.05 um
 
 The floorplan stops if a netlist would need a core more than one point of
-utilization away. In closure-1 the netlist (43,346 cells and 16 macros,
-9,802 flops) fills 51.74% at the floorplan and 53.37% after repair.
+utilization away. In closure-2 the netlist (43,346 cells and 16 macros,
+9,802 flops) fills 51.74% at the floorplan and 53.25% after repair.
 
 Regions and macros
 ------------------
@@ -34,23 +34,24 @@ The west strip and each channel are 14 um for a row with taps, plus the
 channels, and the remaining 74.68 um is split 51:30 between the passes.
 
 =========== =============== ====== =============================================
-region      x (um)          width  flops placed there in closure-1
+region      x (um)          width  flops placed there in closure-2
 =========== =============== ====== =============================================
-west strip  1.08 - 17.19    16.11  none (taps, the 15 pixel port buffers and two
-                                   hold buffers on ``pix_sof``)
-raw store   17.19 - 103.56  86.38  first pass (1,805 of 2,008), raw window (497)
-                                   and pixel input registers between the macro
-                                   rows, raw capture registers (384) in the
-                                   channels
-first pass  103.56 - 150.58 47.02  refinement (1,718 of 2,035), frame control
-                                   (662), color-difference window (284),
+west strip  1.08 - 17.19    16.11  the 15 pixel input registers at their pins,
+                                   5 of frame control
+raw store   17.19 - 103.56  86.38  first pass (1,759 of 2,008) and raw window
+                                   (495) between the macro rows, raw capture
+                                   registers (392) in the channels
+first pass  103.56 - 150.58 47.02  refinement (1,720 of 2,035), frame control
+                                   (622), color-difference window (473),
                                    register block (354) and BIST controller (55)
-                                   at the north edge
-cd store    150.58 - 253.68 103.10 bank hold entries (1,392), capture registers
-                                   (635), color-difference window (332)
-second pass 253.68 - 281.34 27.66  bank hold entries (535) and capture registers
-                                   (131), refinement (188), RGB rebuild (72),
-                                   output registers (110)
+                                   at the north edge, the ``rst_n``
+                                   synchronizer at the south edge
+cd store    150.58 - 253.68 103.10 bank hold entries (1,540), capture registers
+                                   (676), color-difference window (143)
+second pass 253.68 - 281.34 27.66  bank hold entries (458) and capture registers
+                                   (104), refinement (207), RGB rebuild (74),
+                                   transport (76) and the 39 RGB output
+                                   registers at their pins
 =========== =============== ====== =============================================
 
 Every macro has its signal pins on M4 along the long edge that faces a
@@ -66,31 +67,74 @@ word is read, selected for test and written back.
 - The 12.50 um corridor above these columns is too low for a row with its
   halo, so it carries routing only.
 
-The 1,312 test muxes stand within 4.1 um of the macro pins that they drive.
+The 1,312 test muxes stand within 3.8 um of the macro pins that they drive.
 
 Pins
 ----
 
-The floorplan places the clock pins. The pin placer spreads the others
-along their edges, so their positions may move between layouts.
+Every signal port is placed by the layout's own pin plan: the floorplan
+script places the interface groups and the placement script adds the chain
+pins once the chains are cut. No pin placer is used for signal ports, so the
+positions depend only on the outline, the macro placement and, for the chain
+pins, the first placement. The Integration notes (section Pins) give the
+whole table, which the floorplan check and the hand-off read-back hold the
+layout and the LEF to.
 
-===== ========================================= ====== ====================================
-edge  ports                                     layer  position in closure-1 (um)
-===== ========================================= ====== ====================================
-west  ``pix_*`` (15)                            M4, M6 data at y 92.7 to 95.9, ``pix_valid``
-                                                       and ``pix_eol`` at 2.0, ``pix_sof``
-                                                       at 139.1
-east  ``rgb_*`` (39)                            M4, M6 data at y 2.1 to 15.6, ``rgb_sof`` at
-                                                       2.0, ``rgb_eol`` and ``rgb_valid``
-                                                       at 129.2 and 133.7
-north ``reg_*`` (76)                            M5     x 109.8 to 124.5, seven unread
-                                                       ``reg_wdata`` bits at 2.0 to 2.6
-north ``reg_clk``                               M5     x 127.07
-south ``clk``                                   M5     x 141.23
-south ``rst_n``, ``test_mode``, ``scan_en``,    M5     x 36.1 to 259.6
-      ``scan_in`` and ``scan_out`` (12 each),
-      ``mbist_done``, ``mbist_fail``
-===== ========================================= ====== ====================================
+Each group is a row of slots at a pitch of 0.384 um. That is the smallest
+common multiple of the M4 and M6 track pitches (48 and 64 nm give 192 nm)
+that is at least one row (270 nm), so each port register can take its own
+row beside its pin. On the west and east edges the slots alternate between
+M4 and M6, so each layer has a pin every 0.768 um (16 M4 or 12 M6 tracks).
+An M4 pin lies on its slot, an M6 pin on the M6 track nearest to its slot
+(at most 32 nm away). On the north and south edges every slot is on an M5
+track. Markers stand beside their data, and every bus runs in bit order from
+the lower-left end of its edge.
+
+========= ===== ================================================ ===== ====================== ========================
+group     edge  ports in slot order                              slots extent (um)            centered on
+========= ===== ================================================ ===== ====================== ========================
+pixel     west  ``pix_valid``, ``pix_sof``, ``pix_eol``,         15    y 67.884 to 73.260     the raw window band
+                ``pix_data[0]`` to ``[11]``                                                   (y 43.10 to 98.06)
+RGB       east  ``rgb_valid``, ``rgb_sof``, ``rgb_eol``,         39    y 63.324 to 77.916     the core's middle
+                ``rgb_data[0]`` to ``[35]``                                                   (y 70.61)
+register  north ``reg_rst_n``, ``reg_req``, ``reg_we``,          79    x 112.092 to 142.044   the first pass
+                ``reg_addr[0]`` to ``[7]``, ``reg_wdata[0]`` to                               (x 103.56 to 150.58)
+                ``[31]``, free, ``reg_clk``, free, ``reg_ack``,
+                ``reg_rdata[0]`` to ``[31]``
+control   south ``rst_n``, free, ``clk``, free, ``test_mode``,   6     x 140.460 to 142.380   ``clk`` at the die's
+                ``scan_en``                                                                   middle (x 141.228)
+BIST      south ``mbist_done``, ``mbist_fail``                   2     x 127.020 to 127.404   the register group
+chain k   south ``scan_in[k]``, ``scan_out[k]``                  2     x 45.996 to 258.732    chain k's flops
+========= ===== ================================================ ===== ====================== ========================
+
+- The pixel group faces the band between the raw store's macro rows, where
+  the raw window and the writes into the raw store take the pixels.
+- The RGB group faces the output registers of the second pass, which run
+  the height of the core east of the color-difference store.
+- The register port lies over the register block in the first pass. The
+  seven ``reg_wdata`` bits that no register reads keep their slots in bus
+  order.
+- The clock, the core reset and the test controls serve the whole block and
+  enter at the die's middle, with a free slot on either side of ``clk``.
+  ``mbist_done`` and ``mbist_fail`` come from the register block, beside the
+  BIST controller, and lie under the register group's middle.
+- A chain's pins lie under the median of its flops at the first placement,
+  ``scan_in`` west of ``scan_out``, because the chain starts north up the
+  west half of its slice and returns down the east half. The register chain
+  (11) lies under the register group. A pair that would face a macro, with
+  its halo, or come next to another pin takes the nearest free pair of
+  slots, so no chain pin lies under the raw or color-difference macros that
+  reach the south edge.
+
+The port registers follow the pins. Each pixel and RGB port has a single
+flop behind it (the pixel input registers and the last transport stage), and
+each reset pin enters a two-flop synchronizer. After the first placement
+these flops are placed at the core edge beside their pins and held there
+through the timing-driven placement, so each interface has its registers at
+the boundary, and the ``rst_n`` synchronizer sits at the south middle. The
+chains are cut after this move, so the pixel registers join chain 0 and the
+RGB registers chain 10 instead of the chains of the first pass, where the
+placer had put them.
 
 Power grid
 ----------
@@ -104,8 +148,8 @@ The grid has one domain and these straps:
   supply pins
 
 M7 is 17 times its 32 nm minimum width, because the kit allows no even
-multiple and nothing over 0.64 um. In closure-1 the static drop with ideal
-supplies at the M9 pins is 1.39% on VDD and 1.48% on VSS against 2%, worst
+multiple and nothing over 0.64 um. In closure-2 the static drop with ideal
+supplies at the M9 pins is 1.38% on VDD and 1.47% on VSS against 2%, worst
 at raw bank 0's 256x32 macro. It rests on typical abstract macro views and
 is an estimate.
 
@@ -113,21 +157,22 @@ Clocks and scan chains
 ----------------------
 
 ``clk`` enters at the south center and drives one tree from a root buffer
-at (143.4, 31.9). Each macro clock pin gets a buffer of its own on the net
+at (143.4, 40.5). Each macro clock pin gets a buffer of its own on the net
 of the nearest register leaf, so every macro is clocked with its registers.
-In closure-1 the tree has 43 branch buffers, 540 leaf buffers and 16 macro
-buffers, and the 17 clock gates (each macro's capture gate and the BIST
-controller's) hang on its upper branches. ``reg_clk`` enters on the north
-edge and drives a root buffer beside the register block (116.0, 129.6) with
-11 leaf buffers.
+In closure-2 the tree builder placed 330 buffers (277 of them leaves) for
+9,550 sinks, with a latency of 207 to 225 ps at the tree stage, and the 17
+clock gates (each macro's capture gate and the BIST controller's) hang on
+its upper branches. ``reg_clk`` enters on the north edge and drives a root
+buffer below the register block (129.5, 108.5) with 9 leaf buffers.
 
-After the first placement the ``clk`` flops are cut west to east into 11
-slices of equal count, one chain each. Chain 11 holds the 252 ``reg_clk``
-flops. In closure-1 chains 0 to 9 hold 869 flops and chain 10 holds 860.
-Chains 0 to 2 lie in the raw store, 4 and 5 in the first pass, 7 and 8 in
-the color-difference store and 10 in the second pass, while 3, 6 and 9 span
-the borders. Chain 7 also has 36 flops in the first pass, and chain 10 has 28
-in the color-difference store.
+After the first placement, with the port registers moved to their pins,
+the ``clk`` flops are cut west to east into 11 slices of equal count, one
+chain each. Chain 11 holds the 252 ``reg_clk`` flops. In closure-2 chains 0
+to 9 hold 869 flops and chain 10 holds 860. Chains 1 and 2 lie in the raw
+store, 4 and 5 in the first pass, 8 in the color-difference store, and 0
+(with the pixel input registers in the west strip), 3, 6, 7, 9 and 10 span
+a border. Chain 10 holds the RGB output registers, with 820 flops in the
+second pass and 40 in the color-difference store.
 
 What the chip must keep
 -----------------------
@@ -140,5 +185,6 @@ budgets count on that abutment.
 - The chip mesh must join the 13 M9 straps of each net.
 - Instances stacked in a column need a routing channel between them for the
   register port and the test pins.
-- Outline, pin edges and pin layers are fixed. The LEF of the release gives
-  the pin positions along each edge.
+- Outline, pin edges, pin layers and pin positions are fixed. The pin table
+  in the Integration notes is the contract, and the neighbors' facing pins
+  must mirror the pixel and RGB groups in order and pitch.

@@ -14,9 +14,9 @@ the pins, the power grid and what the chip must keep around each instance
 are in the Floorplan note. These notes give what the chip team needs to
 connect, time and test the three instances.
 
-The released layout is run closure-1, a sign-off from a clean checkout.
-Figures marked closure-1 come from its layout, its sign-off report and the
-read-back of its views.
+The layout of release 1.1 is run closure-2, a sign-off from a clean
+checkout. Figures marked closure-2 come from its layout, its sign-off
+report and the read-back of its views.
 
 Views
 -----
@@ -71,35 +71,51 @@ unmatched object and any missing arc.
 - KLayout reads the LEF, with the kit's layer map, and the GDS. Every LEF
   pin must have a labelled pin shape on the same layer at the same place in
   the GDS, no GDS pin may lack a LEF pin, and the outlines must be equal.
+  Every LEF signal pin must also have its shape centered on the position
+  and layer of the pin table below, and the two must name the same ports.
 - The open timer reads the netlist, the SPEF of the corner and the
   stand-alone SDC of each mode. A ``source`` line or a path into a tool
   folder in the SDC is a fault, and so is a port that is neither a clock,
-  constant, unconnected nor on a timed path.
+  constant, unconnected nor on a timed path, any unconstrained endpoint,
+  and any register whose active clock edge does not arrive at its clock pin
+  or whose data pins are unconstrained. No mode has an exception.
 - A second timer session reads each mode's Liberty view alone, with the
   block's clocks, drivers and loads and propagated clocks. Its pins and
   conditions must equal the netlist ports and the corner's libraries, and
   every port that the netlist times must have an arc of the same side.
 
-In closure-1 every session passes:
+In closure-2 every session passes:
 
 ============================ =====================================================
 session                      result
 ============================ =====================================================
 LEF and GDS                  163 LEF pins on their GDS shapes, outline 282.42 x
-                             141.21 um
+                             141.21 um, 161 of 161 signal pins as in the pin table
 func and mbist views         262 port arcs each, at SS and FF
-shift views                  302 port arcs each, at SS and FF
-netlist, every mode, corner  161 ports, no faults
+shift views                  304 port arcs each, at SS and FF
+netlist, every mode, corner  161 ports, no faults, 9,818 of 9,818 registers
+                             clocked (9,802 flops and 16 macros)
 ============================ =====================================================
 
 Pins
 ----
 
-The pin edges and layers are fixed (Floorplan note, section Pins). The
-positions along an edge come from the pin placer and may move between
-layouts, so the LEF of the release is the reference for them. The seven
-``reg_wdata`` bits that no register reads (31 to 28 and 15 to 13) have pin
-shapes without metal and no arc in the views.
+Every signal port has a fixed place, set by the layout's pin plan and
+derived in the Floorplan note (section Pins). The table below is the
+abutment contract: x and y are the center of the pin shape from the
+block's lower-left corner, in um. Each group is in slot order from the
+lower-left end of its edge, at a slot pitch of 0.384 um. A neighbor that
+abuts the west or east edge must place its facing pins at the same y, in
+the same order and on the same layers, so that each wire runs straight
+across the boundary. The floorplan check holds the final layout to this
+table and the read-back holds the LEF to it, so a layout that moves a pin
+fails before hand-off.
+
+The seven ``reg_wdata`` bits that no register reads (31 to 28 and 15 to 13)
+keep their slots in bus order. They have pin shapes without metal and no
+arc in the views.
+
+.. include:: pin_table.rst
 
 Every port budget counts from the mean clock arrival at the block's own port
 registers (a reference pin in the SDC), so the chip must time the block with
@@ -134,20 +150,24 @@ per instance.
 
 The pixel and RGB budgets assume that both neighbors abut the block, with
 short wires between the port registers of adjacent blocks. The mean arrival
-of the block's clocks at its port registers in closure-1 is:
+of the block's clocks at its port registers in closure-2 is:
 
 =========== ============= ============= =============
 clock       SS (ps)       TT (ps)       FF (ps)
 =========== ============= ============= =============
-``clk``     187.3         137.7         110.1
-``reg_clk`` 70.1          51.7          41.1
+``clk``     194.4         143.8         115.6
+``reg_clk`` 95.0          70.5          56.5
 =========== ============= ============= =============
 
-The port registers of ``clk`` lie within 9.5 ps of the mean at every corner,
+The port registers of ``clk`` lie within 7.3 ps of the mean at every corner,
 against the 44.45 ps allowed. The neighbors' port registers must be clocked
 near the same arrival, or the difference comes out of the 355 ps budgets.
 
-The port timing of the func views in closure-1 is below, in ps. For inputs
+The pixel input registers and the RGB output registers stand at the core
+edge beside their pins, one register per row, so the wire inside the block
+at either interface is a few microns.
+
+The port timing of the func views in closure-2 is below, in ps. For inputs
 the two figures of a corner are the largest setup and hold times at the pin
 against the edge at the clock pin, and for outputs the largest and smallest
 clock-to-output delay. The last two columns are the worst port slack
@@ -156,22 +176,22 @@ through the netlist, setup at SS and hold at FF. The mbist views are equal.
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     12.2   110.4 -9.2  65.4  +310.1   +17.4
-``rgb_*``                                            ``clk``     375.7  272.7 208.9 158.1 +294.3   +50.8
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 40.9   10.6  18.6  13.6  +1,865.0 +11.1
-``reg_ack``, ``reg_rdata``                           ``reg_clk`` 206.1  168.1 111.1 92.8  +1,820.3 +47.2
-``reg_rst_n``                                        ``reg_clk`` -2.9   none  -4.9  none  +1,872.3 none
-``rst_n``                                            ``clk``     -74.8  none  -48.4 none  +614.7   none
-``scan_in[10:0]``                                    ``clk``     none   114.9 none  69.2  none     +13.5
-``scan_in[11]``                                      ``reg_clk`` none   24.4  none  16.7  none     +7.8
-``mbist_done``, ``mbist_fail``                       ``reg_clk`` 246.1  222.2 136.6 128.6 +1,278.4 +81.2
+``pix_*``                                            ``clk``     -12.7  92.2  -22.3 69.3  +321.2   +24.2
+``rgb_*``                                            ``clk``     299.0  268.2 169.8 156.1 +388.2   +38.1
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 27.8   26.4  8.0   25.5  +1,856.7 +10.5
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 229.5  196.1 126.4 110.2 +1,817.4 +52.1
+``reg_rst_n``                                        ``reg_clk`` -25.8  none  -19.6 none  +1,849.7 none
+``rst_n``                                            ``clk``     -111.0 none  -70.1 none  +627.4   none
+``scan_in[10:0]``                                    ``clk``     none   111.3 none  73.5  none     +20.1
+``scan_in[11]``                                      ``reg_clk`` none   41.3  none  28.6  none     +7.5
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 259.8  236.4 150.5 138.4 +1,285.7 +79.1
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
 In func ``test_mode``, ``scan_en`` and ``scan_out`` are constant and have no
 arc. The scan inputs have hold arcs alone, because their setup is judged in
 shift, and the resets have setup arcs alone, from their ``set_max_delay``
 bound. The shift views add setup arcs on ``test_mode``, ``scan_en`` and the
-scan inputs, and clock-to-output arcs on the scan outputs (at most 396.0 ps
+scan inputs, and clock-to-output arcs on the scan outputs (at most 390.4 ps
 at SS).
 
 Clocks and resets
@@ -200,7 +220,7 @@ mode   view                     source                     pins held
 ====== ======================== ========================== ==================================================
 func   ``demosaic_func.sdc``    ``constraints/func.sdc``   ``test_mode`` = 0, ``scan_en`` = 0
 mbist  ``demosaic_mbist.sdc``   ``constraints/mbist.sdc``  ``test_mode`` = 0, ``scan_en`` = 0, collars in BIST
-shift  ``demosaic_shift.sdc``   ``constraints/shift.sdc``  ``test_mode`` = 1
+shift  ``demosaic_shift.sdc``   ``constraints/shift.sdc``  ``test_mode`` = 1 at the 12 scan output gates
 ====== ======================== ========================== ==================================================
 
 The SDC views are the block's own sign-off constraints, written out flat
@@ -212,7 +232,7 @@ every arc would carry the driver's delay at the clock port (about 25 ps in
 ASAP7). The mbist constraints differ from func only inside the block, so the
 two modes have equal port figures.
 
-The block slack in closure-1 is below, in ps. The read-back uses the SPEF of
+The block slack in closure-2 is below, in ps. The read-back uses the SPEF of
 the hand-off and sign-off its own extraction, which explains the few ps
 between them.
 
@@ -220,31 +240,34 @@ between them.
 mode   corner sign-off       sign-off      read-back      read-back
               setup          hold          setup          hold
 ====== ====== ============== ============= ============== =============
-func   SS     +32.5          +19.6         +25.9          +19.3
-func   FF     +396.6         +8.1          +394.8         +7.8
-mbist  SS     +32.5          +19.6         +25.9          +19.3
-mbist  FF     +396.6         +8.1          +394.8         +7.8
-shift  SS     +1,984.3       +19.6         +1,988.1       +19.3
-shift  FF     +2,186.1       +8.1          +2,190.0       +7.8
+func   SS     +40.2          +22.3         +36.0          +20.4
+func   FF     +407.9         +7.6          +405.7         +7.3
+mbist  SS     +40.2          +22.3         +36.0          +20.4
+mbist  FF     +407.9         +7.6          +405.7         +7.3
+shift  SS     +1,966.5       +22.3         +1,964.7       +20.4
+shift  FF     +2,176.5       +7.6          +2,175.3       +7.3
 ====== ====== ============== ============= ============== =============
 
-Shift timing behind the clock gates
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Shift constraints and the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In shift ``test_mode`` holds the test enable of all 17 clock gates at 1,
-the BIST controller's gate and the 16 capture gates (one per macro). The
-open timer (OpenSTA) passes no clock edge through a clock gate whose test
-enable is held at 1. A chip timer built on it therefore leaves the flops
-behind these gates untimed in shift. In closure-1 that is 1,306 endpoints
-(154 behind the BIST controller's gate and 1,152 behind the capture gates)
-and 11 scan ports at each corner (``scan_in`` 0, 2 and 7 to 10, ``scan_out``
-0 to 2, 8 and 9).
+In shift ``test_mode`` is 1. The shift constraints set that value only at
+the B pins of the 12 scan output gates, which pass each chain's end to its
+``scan_out``. They leave it off the port, because from the port it would
+reach the test enables (SE) of the 17 clock gates, the BIST controller's
+and the 16 capture gates. With SE held at 1, the open timer (OpenSTA)
+disables the clock gate's unconditional clock arc by the constant and keeps
+only a conditional falling arc, so no rising edge reaches the 1,207 flops
+behind the gates and a flat run leaves them unclocked. Left free at SE, the
+gates pass both edges, as an open gate does. ``test_mode`` is then timed to
+each SE pin like any input, within the 2.5 ns budget.
 
-Sign-off times these flops, and its shift slacks above include
-them. In closure-1 the worst scan output path at SS (+2,253.6 ps, to
-``scan_out[0]``) starts at a capture flop behind such a gate. The shift
-views carry the arcs of the 11 ports, so a chip run on the views times
-them, while a flat run of the netlist in the open timer does not.
+Release 1.0 held ``test_mode`` at the port, and its shift views and SDC left
+those flops unclocked in a flat run. Its read-back listed them. From release
+1.1 the read-back fails on any unclocked register in every mode, and it was
+seen to fail on the 1.0 shift constraints. A chip that times the block flat
+in shift must also leave ``test_mode`` off its own case values at the
+block's clock gates, or set it at the scan output gates as here.
 
 Test pins
 ---------
@@ -257,7 +280,7 @@ Test pins
 - Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains do not mix
   clocks, so there are no lockup latches.
 - Every ASAP7 scan flop has only a QN output and inverts the chain, so a
-  chain of odd length delivers its bits complemented. In closure-1 chains 0
+  chain of odd length delivers its bits complemented. In closure-2 chains 0
   to 9 are odd and invert. ``scan_order.txt`` gives the complement at every
   flop.
 - Each instance brings 12 chains, 36 in all. Chains of different instances
@@ -266,10 +289,10 @@ Test pins
 - The macros are not in the chains. They are tested by the BIST.
 
 ===== =========== ================= ======== ==========================================
-chain clock       flops (closure-1) inverts  where the flops lie (Floorplan note)
+chain clock       flops (closure-2) inverts  where the flops lie (Floorplan note)
 ===== =========== ================= ======== ==========================================
 0-9   ``clk``     869 each          yes      raw store to second pass, west to east
-10    ``clk``     860               no       second pass (832) and cd store (28)
+10    ``clk``     860               no       second pass (820) and cd store (40)
 11    ``reg_clk`` 252               no       register block
 ===== =========== ================= ======== ==========================================
 
@@ -295,15 +318,15 @@ Power and IR drop
 -----------------
 
 The block has one supply domain and no power switch. ``VDD`` and ``VSS`` are
-its M9 straps (Floorplan note, section Power grid). In closure-1 one
-instance draws 105.3 mW at TT in the sustained workload (316.0 mW for
-three), of which 76.8 mW is the macros'.
+its M9 straps (Floorplan note, section Power grid). In closure-2 one
+instance draws 105.3 mW at TT in the sustained workload (315.8 mW for
+three), of which 76.7 mW is the macros'.
 
 The 2% static drop per rail covers the block and the chip together, because
-their drops add. The block's share is still to be agreed. In closure-1 the
-block alone uses 1.39% on VDD and 1.48% on VSS (10.3 mV of the 0.70 V of
+their drops add. The block's share is still to be agreed. In closure-2 the
+block alone uses 1.38% on VDD and 1.47% on VSS (10.3 mV of the 0.70 V of
 that analysis) with ideal supplies at its M9 pins. If the block keeps that
-share, the chip grid may drop 0.52% (3.7 mV) up to the M9 pins of each
+share, the chip grid may drop 0.53% (3.7 mV) up to the M9 pins of each
 instance. A smaller block share would need a denser block grid and a new
 layout.
 

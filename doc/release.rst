@@ -1,5 +1,47 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 changes the contract with the chip and not the function. The
+RTL, the outline, the pin edges and layers, the macro placement and every
+sign-off limit are as in release 1.0. The release commit and the run that
+signed it off are named in the README.
+
+What changed, and why:
+
+- Pin plan. Release 1.0 left the signal pins to the pin placer, which
+  spread each interface along its edge (``pix_valid`` 90 um from the pixel
+  data, ``rgb_valid`` 118 um from the RGB data) and could move them with
+  any layout. Both abutting neighbors spend 355 ps on these interfaces and
+  need positions they can plan against. The layout scripts now place every
+  signal port at a position derived from the floorplan, each interface as
+  one ordered group at a 0.384 um slot pitch, and the pixel and RGB port
+  registers and both reset synchronizers stand at their pins (Floorplan
+  note, section Pins). The pin table in the Integration notes is the
+  contract, and the floorplan check and the read-back hold the layout and
+  the LEF to it.
+- Shift constraints. Release 1.0 held ``test_mode`` at 1 at the port in
+  shift, which in the open timer stops the rising clock edge at the 17
+  clock gates and left 1,207 registers unclocked in a flat run. The value
+  is now set only at the 12 scan output gates, so every register is clocked
+  (Integration notes, section Shift constraints and the clock gates). The
+  read-back now fails on any unclocked register or unconstrained endpoint.
+
+What the chip must do again:
+
+- Take the new LEF and place each instance's neighbors' facing pins by the
+  pin table. Every signal pin has moved.
+- Take the new shift SDC, and in a flat chip run leave ``test_mode`` off the
+  block's clock gates.
+- Take the other views again. The layout is new, so the GDS, both netlists,
+  the SPEF, the func and mbist SDC (their reference pins), every Liberty
+  view and the scan chain map and order have changed. The MBIST status map
+  is unchanged.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the ``demosaic`` hard block as chip integration receives it:
 the RTL, the testbench and model, the constraints of every mode, the layout
@@ -8,7 +50,7 @@ layout. Every result is rebuilt from the committed files by ``make``. The
 release commit and the run that signed it off are named in the README.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of the block (``rtl/``), with ``DIRECTIONS`` = 8 in the layout and 4
   to 8 accepted by the RTL.
@@ -29,7 +71,7 @@ Contents
   record of every run that decided something.
 
 Not in this release
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - No built file is committed. The views, the GDS and the reports come from
   ``make handoff`` and ``make signoff`` at the release commit.
@@ -38,7 +80,7 @@ Not in this release
   block is not agreed.
 - ``DIRECTIONS`` of 5, 6 and 7 are not run at the top level.
 - Pin positions along each edge follow the pin placer. The LEF of the
-  release is the reference for abutment.
+  release is the reference for abutment (closed in release 1.1).
 - The open timer leaves the flops behind clock gates held open in shift
-  untimed (see the Integration notes, Shift timing behind the clock gates).
+  untimed (closed in release 1.1).
 - The known weaknesses listed in the README.
