@@ -128,3 +128,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 39,881 (die), 7,912 (cells)
      - closure-2
+   * - release-2
+     - 7a4f3a2
+     - release 1.1: clean checkout to GDS, ``--release`` SIGNOFF PASS, own checks and read-back pass
+     - +40.2
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die), 7,912 (cells)
+     - release-2
