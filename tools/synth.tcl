@@ -41,7 +41,17 @@ set_layout_estimate -figures {leak_price 0.25}
 
 # DESIGN
 read_rtl -top demosaic -parameter DIRECTIONS=$directions {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# The grade's mode file sources the shared constraints one folder up, and
+# those source the sign-off command's helper.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname $sdc_file]] $sdc_file
+# A line of the constraints that fails is only a warning (SDC-002) here, and a
+# file that stops early leaves the design untimed and built for area. The
+# recipe fails on any such warning in the log; here both clocks must exist.
+foreach clock {clk reg_clk} {
+  if {![llength [get_clocks -quiet $clock]]} {
+    error "$sdc_file defines no clock $clock"
+  }
+}
 synthesize -effort medium
 
 # RESULTS

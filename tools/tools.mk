@@ -6,6 +6,8 @@ THREADS_LAYOUT := 4
 # $(SYNTH_RUN) OUT_DIR SDC DIRECTIONS RTL_FILES..
 SYNTH_RUN    = gatesyn tools/synth.tcl
 SYNTH_SCRIPT = tools/synth.tcl
+# $(call SYNTH_LOG_CHECK,LOG) fails when a line of the constraints did not run.
+SYNTH_LOG_CHECK = ! grep -H 'SDC-0' $(1)
 
 # LAYOUT
 # $(LAYOUT_RUN) SCRIPT; the scripts take OpenROAD's commands.
