@@ -1,9 +1,22 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-BUILD   ?= build
 THREADS ?= 4
-CONFIG  := signoff/demosaic.toml
+
+# SPEED GRADE
+# Each grade has its sign-off configuration signoff/GRADE.toml, its
+# constraints in constraints/GRADE and its own build folder. The RTL, the
+# outline and the pin plan are the same for every grade.
+GRADES  := demosaic demosaic_1250
+GRADE   ?= demosaic
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is '$(GRADE)', not one of $(GRADES))
+endif
+export GRADE
+BUILD   ?= build/$(GRADE)
+CONFIG  := signoff/$(GRADE).toml
+SDC_DIR := constraints/$(GRADE)
+SDC_FILES := constraints/demosaic.sdc $(wildcard $(SDC_DIR)/*.sdc)
 
 # Committed contract of the port positions
 PIN_TABLE := doc/pin_table.rst
@@ -46,7 +59,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds handoff
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/demosaic $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(GRADE) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

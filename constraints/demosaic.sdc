@@ -1,12 +1,19 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
-# The mode file sets sdc_mode (func, mbist or shift) before sourcing this one.
+# The mode file of a speed grade, constraints/GRADE/MODE.sdc, sets sdc_grade
+# and sdc_mode (func, mbist or shift) before sourcing this one.
 
 # CLOCKS
+# The grades differ only in the core clock of the functional and memory test
+# modes. reg_clk and scan shift keep their periods in every grade.
+set grade_clk_periods {demosaic 889 demosaic_1250 800}
+if {![dict exists $grade_clk_periods $sdc_grade]} {
+  error "speed grade '$sdc_grade' is not one of [dict keys $grade_clk_periods]"
+}
 if {$sdc_mode eq "shift"} {
   set clk_period 5000
   set reg_clk_period 5000
 } else {
-  set clk_period 889
+  set clk_period [dict get $grade_clk_periods $sdc_grade]
   set reg_clk_period 4000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -34,7 +41,16 @@ if {$sdc_mode eq "shift"} {
   # pins, where the timer then disables the gate's rising clock arc and
   # leaves every register behind the gate unclocked. Left free there, the
   # gates pass the clock on both edges, as an open gate does.
+  # Before the chains are stitched (the netlist from synthesis), no scan
+  # input has a load and no gate exists yet. Once they are, every scan output
+  # must have its gate, or a chain end would go untimed in shift.
   set scan_out_gates [get_pins -quiet scan_out_gate_*/B]
+  set scan_outputs [get_ports -quiet scan_out*]
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0} {
+    if {[llength $scan_out_gates] != [llength $scan_outputs]} {
+      error "shift constraints: [llength $scan_out_gates] scan output gates (scan_out_gate_*/B) found for [llength $scan_outputs] scan outputs on a netlist with its chains"
+    }
+  }
   if {[llength $scan_out_gates]} {
     set_case_analysis 1 $scan_out_gates
   }

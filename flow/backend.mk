@@ -7,7 +7,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS    ?= 7-14
 BACKEND_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-BACKEND_SCRIPTS := flow/scenes.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+BACKEND_SCRIPTS := flow/scenes.tcl flow/common.tcl flow/settings.tcl $(SDC_FILES)
 CTS_INPUTS      := $(FLOW_DIR)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS)
 ROUTE_INPUTS    := $(FLOW_DIR)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
 FINAL_INPUTS    := $(FLOW_DIR)/route.odb flow/finish.tcl $(BACKEND_SCRIPTS)
@@ -56,5 +56,5 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/final_picture.tcl
 macro-paths: $(FLOW_DIR)/macro_paths_func.txt $(FLOW_DIR)/macro_paths_mbist.txt
 	@head -qn 1 $^
 
-$(FLOW_DIR)/macro_paths_%.txt: $(FLOW_DIR)/final.odb flow/macro_paths.tcl $(BUILD)/signoff/demosaic/parasitics/SS.spef
+$(FLOW_DIR)/macro_paths_%.txt: $(FLOW_DIR)/final.odb flow/macro_paths.tcl $(BUILD)/signoff/$(GRADE)/parasitics/SS.spef
 	MODE=$* BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/macro_paths.tcl > $(FLOW_DIR)/macro_paths_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/macro_paths_$*.log; exit 1; }

@@ -1,6 +1,18 @@
 source flow/settings.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+
+# SPEED GRADE
+# The grade (GRADE, a name of signoff/GRADE.toml) selects the constraints in
+# constraints/GRADE, which alone tell the grades apart.
+if {![info exists ::env(GRADE)]} {
+  error "GRADE is not set"
+}
+set grade $::env(GRADE)
+set sdc_dir constraints/$grade
+if {![file isdirectory $sdc_dir]} {
+  error "speed grade $grade has no constraints folder $sdc_dir"
+}
 set flow_dir $build_dir/flow
 file mkdir $flow_dir
 
@@ -51,23 +63,24 @@ proc set_wire_values {} {
 # Every message printed while the SDC is read counts as a fault, because the
 # timer only warns about a name that matches nothing.
 proc read_mode_sdc {mode} {
-  global flow_dir
+  global flow_dir sdc_dir
   set log_file $flow_dir/sdc_$mode.log
   log_begin $log_file
-  read_sdc constraints/$mode.sdc
+  read_sdc $sdc_dir/$mode.sdc
   log_end
   set log [open $log_file]
   set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} [read $log]]
   close $log
   if {[llength $faults]} {
     puts [join $faults \n]
-    error "constraints/$mode.sdc: [llength $faults] messages while reading"
+    error "$sdc_dir/$mode.sdc: [llength $faults] messages while reading"
   }
 }
 
 proc check_constraints {mode} {
+  global sdc_dir
   if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    error "constraints/$mode.sdc leaves endpoints, clocks or loops unchecked"
+    error "$sdc_dir/$mode.sdc leaves endpoints, clocks or loops unchecked"
   }
 }
 

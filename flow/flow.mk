@@ -1,7 +1,6 @@
 # Synthesis, floorplan and placement of demosaic, each redone only when the
 # content of its inputs changes.
 
-BUILD      ?= build
 DIRECTIONS ?= 8
 SYNTH_DIR  := $(BUILD)/synth
 FLOW_DIR   := $(BUILD)/flow
@@ -9,9 +8,9 @@ FLOW_DIR   := $(BUILD)/flow
 # The file list follows design.json once it exists.
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/demosaic.sdc tools/tools.mk
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
-PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/demosaic.sdc
+SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
 
 .PHONY: synth floorplan place place-reports pin-table FORCE
 
@@ -40,7 +39,8 @@ $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.def FORCE
 
 # STAGES
 $(SYNTH_DIR)/demosaic.v: $(SYNTH_DIR)/inputs.sha
-	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(DIRECTIONS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_RUN) $(SYNTH_DIR) $(SDC_DIR)/func.sdc $(DIRECTIONS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_LOG_CHECK,$(SYNTH_DIR)/synth.log) || { rm -f $@; exit 1; }
 	@cat $(SYNTH_DIR)/counts.txt
 
 $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.odb &: $(FLOW_DIR)/floorplan.sha
@@ -56,7 +56,7 @@ pin-table: $(FLOW_DIR)/place.def
 
 # Timing of the placed design by mode, with a global route for congestion in
 # the functional one, and a picture.
-$(FLOW_DIR)/place_%.txt: $(FLOW_DIR)/place.def flow/report.tcl constraints/%.sdc constraints/demosaic.sdc
+$(FLOW_DIR)/place_%.txt: $(FLOW_DIR)/place.def flow/report.tcl $(SDC_FILES)
 	MODE=$* BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/report_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/report_$*.log; exit 1; }
 	@head -3 $@
 
@@ -64,3 +64,16 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 FORCE:
+
+# Setup paths at the slow corner classed by start and end unit, on the placed
+# layout (placement parasitics) or the finished one (the sign-off command's
+# slow-corner extraction), one mode a session.
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/classes_place_func.txt $(FLOW_DIR)/classes_place_mbist.txt
+	@head -qn 5 $^
+
+$(FLOW_DIR)/classes_place_%.txt: $(FLOW_DIR)/place.odb flow/path_classes.tcl $(SDC_FILES)
+	MODE=$* STAGE=place REPORT=$@ BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/path_classes.tcl > $(FLOW_DIR)/classes_place_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/classes_place_$*.log; exit 1; }
+
+$(FLOW_DIR)/classes_final_%.txt: $(FLOW_DIR)/final.odb flow/path_classes.tcl $(SDC_FILES) $(BUILD)/signoff/$(GRADE)/parasitics/SS.spef
+	MODE=$* STAGE=final SPEF=$(BUILD)/signoff/$(GRADE)/parasitics/SS.spef REPORT=$@ BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/path_classes.tcl > $(FLOW_DIR)/classes_final_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/classes_final_$*.log; exit 1; }

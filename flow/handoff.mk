@@ -3,7 +3,7 @@
 # writes the views that do not depend on the corner.
 
 HANDOFF_DIR    := $(BUILD)/handoff
-HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl rtl/reg_block.sv $(wildcard constraints/*.sdc)
+HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl rtl/reg_block.sv $(SDC_FILES)
 HANDOFF_MODES  := func mbist shift
 
 HANDOFF_COMMON := $(addprefix $(HANDOFF_DIR)/,demosaic.lef demosaic.v demosaic_pg.v \
@@ -39,7 +39,7 @@ $(HANDOFF_DIR)/demosaic.gds: $(FLOW_DIR)/final.gds
 READBACK_FROM    ?= $(HANDOFF_DIR)
 READBACK_DIR     := $(READBACK_FROM)/readback
 READBACK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-READBACK_SIGNOFF := $(BUILD)/signoff/demosaic/report.json
+READBACK_SIGNOFF := $(BUILD)/signoff/$(GRADE)/report.json
 
 readback_tag = $(if $(filter slow,$(1)),SS,FF)
 readback_libs = $(foreach vt,LVT SLVT,\

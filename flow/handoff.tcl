@@ -75,13 +75,13 @@ proc copy_without_driving_cells {source target {replace {}}} {
 
 if {$common_views} {
   foreach mode $MODES {
-    read_checked_sdc $mode constraints/$mode.sdc
+    read_checked_sdc $mode $sdc_dir/$mode.sdc
   }
 }
 set model_modes $MODES
 copy_without_driving_cells constraints/demosaic.sdc $work_dir/demosaic.sdc
 foreach mode $model_modes {
-  copy_without_driving_cells constraints/$mode.sdc $work_dir/$mode.sdc [list constraints/demosaic.sdc $work_dir/demosaic.sdc]
+  copy_without_driving_cells $sdc_dir/$mode.sdc $work_dir/$mode.sdc [list constraints/demosaic.sdc $work_dir/demosaic.sdc]
   read_checked_sdc ${mode}_model $work_dir/$mode.sdc
 }
 

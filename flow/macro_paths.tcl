@@ -6,7 +6,7 @@ source flow/common.tcl
 set mode $::env(MODE)
 read_libraries
 read_db $flow_dir/final.odb
-set spef $build_dir/signoff/demosaic/parasitics/SS.spef
+set spef $build_dir/signoff/$grade/parasitics/SS.spef
 if {![file exists $spef]} {
   error "no slow-corner extraction at $spef: run the sign-off first"
 }

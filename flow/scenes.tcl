@@ -38,12 +38,12 @@ proc read_scene_libraries {} {
 # One scene for each mode and corner, named MODE_CORNER. Reading again after
 # the tree replaces the ideal clocks and refers the port delays to the tree.
 proc read_scene_constraints {} {
-  global MODES CORNERS scene_libs flow_dir
+  global MODES CORNERS scene_libs flow_dir sdc_dir
   set first_read [expr {[llength [sta::scenes]] <= 1}]
   foreach mode $MODES {
     set log_file $flow_dir/sdc_scene_$mode.log
     log_begin $log_file
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
     log_end
     set log [open $log_file]
     set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} [read $log]]
@@ -57,7 +57,7 @@ proc read_scene_constraints {} {
     }
     if {[llength $faults]} {
       puts [join $faults \n]
-      error "constraints/$mode.sdc: [llength $faults] messages while reading"
+      error "$sdc_dir/$mode.sdc: [llength $faults] messages while reading"
     }
   }
   if {$first_read} {

@@ -1,9 +1,9 @@
 # The project's own sign-off checks on the finished layout. Each runs even
 # when an earlier one fails, and own-checks fails if any of them does.
 
-OWN_CHECKS := check-floorplan-final check-mbist scan-sim-final reset-sim handoff-readback
+OWN_CHECKS := check-floorplan-final check-mbist check-shift-constraints scan-sim-final reset-sim handoff-readback
 
-.PHONY: own-checks check-floorplan-final check-mbist scan-sim-final
+.PHONY: own-checks check-floorplan-final check-mbist check-shift-constraints scan-sim-final
 
 own-checks:
 	@failed=""; \
@@ -37,3 +37,13 @@ check-mbist:
 # repair after placement may have put buffers into them.
 scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.txt
+
+# SHIFT CONSTRAINTS ON THE FINAL NETLIST
+# The grade's shift constraints must find one scan output gate for each scan
+# output on the stitched netlist. SHIFT_NETLIST can name another netlist; it
+# is not a prerequisite, and a missing file fails the check.
+SHIFT_NETLIST ?= $(FLOW_DIR)/final.v
+
+check-shift-constraints:
+	@NETLIST=$(SHIFT_NETLIST) LIBERTY_FILES="$(CHECK_LIBERTY)" sta -no_splash -threads $(THREADS) -exit scripts/check_shift_sdc.tcl 2>&1 \
+	  | grep -v '^Warning' | grep 'check-shift-constraints' ; exit $${PIPESTATUS[0]}
