@@ -4,9 +4,11 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 # SPEED GRADE
-# Each grade has its sign-off configuration signoff/GRADE.toml, its
-# constraints in constraints/GRADE and its own build folder. The RTL, the
-# outline and the pin plan are the same for every grade.
+# Each grade has its sign-off configuration signoff/GRADE.toml, its mode
+# constraints and its own build folder, build/GRADE. The RTL, the outline and
+# the pin plan are the same for every grade. The 1.125 GHz grade's mode
+# constraints stay in constraints/, where the design description names them;
+# those of another grade lie in constraints/GRADE.
 GRADES  := demosaic demosaic_1250
 GRADE   ?= demosaic
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -15,11 +17,15 @@ endif
 export GRADE
 BUILD   ?= build/$(GRADE)
 CONFIG  := signoff/$(GRADE).toml
-SDC_DIR := constraints/$(GRADE)
+SDC_DIR := $(if $(filter demosaic,$(GRADE)),constraints,constraints/$(GRADE))
+export SDC_DIR
 SDC_FILES := constraints/demosaic.sdc $(wildcard $(SDC_DIR)/*.sdc)
 
-# Committed contract of the port positions
-PIN_TABLE := doc/pin_table.rst
+# Committed contract of the port positions. The placement stage takes the
+# scan chains' pins from it; PIN_TABLE= on the command line lets the median
+# rule place them, for a new table.
+PIN_TABLE ?= doc/pin_table.rst
+export PIN_TABLE
 
 # TOOL COMMANDS AND FLOW STAGES
 include tools/tools.mk
@@ -49,7 +55,15 @@ early: $(BUILD)/flow/place.def
 check-floorplan: $(BUILD)/flow/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)
 
-ci: model-test bench bench-d4 place equiv early check-floorplan
+# The test command. The bench, the lock comparison (inside the bench run) and
+# the 1.125 GHz grade's checks come first; then the 1.25 GHz grade is
+# synthesized, placed and checked the same way, without its own bench run,
+# since the RTL and the bench are the same.
+ci: model-test bench bench-d4 ci-grade
+	$(MAKE) --no-print-directory ci-grade GRADE=demosaic_1250
+
+.PHONY: ci-grade
+ci-grade: place equiv early check-floorplan
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
 
 # The whole sign-off, then the project's own checks, which run even when

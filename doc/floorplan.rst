@@ -118,9 +118,13 @@ chain k   south ``scan_in[k]``, ``scan_out[k]``                  2     x 45.996 
   enter at the die's middle, with a free slot on either side of ``clk``.
   ``mbist_done`` and ``mbist_fail`` come from the register block, beside the
   BIST controller, and lie under the register group's middle.
-- A chain's pins lie under the median of its flops at the first placement,
-  ``scan_in`` west of ``scan_out``, because the chain starts north up the
-  west half of its slice and returns down the east half. The register chain
+- A chain's pins lie under the median of its flops at the first placement
+  of the layout that the pin table was made from (release 1.1, 1.125 GHz
+  grade), ``scan_in`` west of ``scan_out``, because the chain starts north
+  up the west half of its slice and returns down the east half. Since then
+  the placement stage takes each chain's pair from the committed pin table,
+  so that every speed grade has the same pins; where a grade's placement
+  puts a chain's median elsewhere, only that chain's end wires grow. The register chain
   (11) lies under the register group. A pair that would face a macro, with
   its halo, or come next to another pin takes the nearest free pair of
   slots, so no chain pin lies under the raw or color-difference macros that

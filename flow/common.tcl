@@ -3,13 +3,15 @@ source flow/settings.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 
 # SPEED GRADE
-# The grade (GRADE, a name of signoff/GRADE.toml) selects the constraints in
-# constraints/GRADE, which alone tell the grades apart.
-if {![info exists ::env(GRADE)]} {
-  error "GRADE is not set"
+# The grade (GRADE, a name of signoff/GRADE.toml) selects the mode
+# constraints in SDC_DIR, which alone tell the grades apart.
+foreach name {GRADE SDC_DIR} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
 }
 set grade $::env(GRADE)
-set sdc_dir constraints/$grade
+set sdc_dir $::env(SDC_DIR)
 if {![file isdirectory $sdc_dir]} {
   error "speed grade $grade has no constraints folder $sdc_dir"
 }

@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
-PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES) $(PIN_TABLE)
 
 .PHONY: synth floorplan place place-reports pin-table FORCE
 

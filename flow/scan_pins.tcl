@@ -74,8 +74,38 @@ dict for {index chain} $chains {
   }
   lappend pairs [list $index $center]
 }
+# The pin plan is one for every speed grade. Once the pin table is committed
+# (PIN_TABLE), each chain's pair takes its slots from the table, which the
+# median rule gave on the layout that the table was made from; a grade whose
+# placement puts a chain's median elsewhere keeps the committed pins, and
+# only that chain's end wires grow. With no table given, the median rule
+# decides, as for a new table.
+set table_slots {}
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  set table_file [open $::env(PIN_TABLE)]
+  foreach line [split [read $table_file] \n] {
+    if {[regexp {^chain([0-9]+)\s+scan_in\[[0-9]+\]\s+south\s+M5\s+([0-9.]+)\s} $line -> index x]} {
+      dict set table_slots $index [expr {round((round($x * $dbu) - $clk_x) / double($slot))}]
+    }
+  }
+  close $table_file
+  if {[dict size $table_slots] != $SCAN_CHAINS} {
+    error "$::env(PIN_TABLE) gives [dict size $table_slots] chain pin pairs for $SCAN_CHAINS chains"
+  }
+}
 foreach pair [lsort -integer -index 1 $pairs] {
   lassign $pair index center
+  if {[dict size $table_slots]} {
+    set found [dict get $table_slots $index]
+    if {![slot_free $found] || ![slot_free [expr {$found + 1}]]} {
+      error "the pin table's slots for chain $index are taken or face a macro"
+    }
+    lappend used $found [expr {$found + 1}]
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] position [list $found [expr {$found + 1}]] {
+      place_pin -pin_name $port -layer M5 -location [list [expr {double($clk_x + $position * $slot) / $dbu}] [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
+    }
+    continue
+  }
   set wanted [expr {round(double($center - $clk_x) / $slot - 0.5)}]
   set found ""
   for {set distance 0} {$distance < 1000 && $found eq ""} {incr distance} {

@@ -1,9 +1,9 @@
 # Reads a stitched netlist (NETLIST) with the grade's shift constraints
-# (constraints/GRADE/shift.sdc) in the open timer. The constraints stop with
+# (SDC_DIR/shift.sdc) in the open timer. The constraints stop with
 # an error when the netlist has its chains but not one scan output gate for
 # each scan output; this prints that error and exits 1.
 set netlist $::env(NETLIST)
-set sdc constraints/$::env(GRADE)/shift.sdc
+set sdc $::env(SDC_DIR)/shift.sdc
 foreach lib $::env(LIBERTY_FILES) {
   read_liberty $lib
 }

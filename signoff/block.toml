@@ -1,7 +1,7 @@
 # What every speed grade of the block shares: the design, its files, modes,
 # macros, crossings and own checks. A grade's configuration includes this
-# file beside its locked limits and names the grade in [vars], which selects
-# its constraints (constraints/GRADE) and its build folder (build/GRADE).
+# file beside its locked limits and names, in [vars], the grade (its build
+# folder, build/GRADE) and the folder of its mode constraints.
 design = "design.json"
 patience = 3
 
@@ -12,15 +12,15 @@ gds = "build/$grade/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/$grade/func.sdc"]
+sdc = ["$sdc_dir/func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/$grade/mbist.sdc"]
+sdc = ["$sdc_dir/mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/$grade/shift.sdc"]
+sdc = ["$sdc_dir/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"

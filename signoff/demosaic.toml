@@ -4,3 +4,4 @@ include = ["signoff/demosaic.limits.toml", "signoff/block.toml"]
 
 [vars]
 grade = "demosaic"
+sdc_dir = "constraints"

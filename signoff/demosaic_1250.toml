@@ -4,3 +4,9 @@ include = ["signoff/demosaic_1250.limits.toml", "signoff/block.toml"]
 
 [vars]
 grade = "demosaic_1250"
+sdc_dir = "constraints/demosaic_1250"
+
+# The bench's workload runs clk at 889 ps unless told otherwise; power is
+# judged at this grade's period.
+[power]
+workload = "test=workload +period_ns=0.800"
