@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+"""Before-and-after table of finished builds, as reStructuredText.
+
+Each --run is LABEL=BUILD_DIR:GRADE. A build folder gives the sign-off
+report (signoff/GRADE/report.json), the hand-off read-back table
+(handoff/readback/table.txt), the final DEF (SLVT cells, hold buffers) and,
+where made, the path classes of the finished layout (flow/classes_final_func.txt).
+A figure whose source is missing or cannot be read stops the script, so that
+no column is filled by a guess.
+
+Usage: run_table.py --run release-1.1=/path/build:demosaic --run ... [--out FILE]
+"""
+import argparse
+import json
+import os
+import re
+import sys
+
+
+def fail(message):
+    sys.exit("run_table: " + message)
+
+
+def read_report(build, grade):
+    path = os.path.join(build, "signoff", grade, "report.json")
+    if not os.path.exists(path):
+        fail("no sign-off report at %s" % path)
+    return json.load(open(path))["figures"], path
+
+
+def read_readback(build):
+    """Port slacks of the functional mode: SS setup and FF hold by group."""
+    path = os.path.join(build, "handoff", "readback", "table.txt")
+    if not os.path.exists(path):
+        fail("no read-back table at %s" % path)
+    ports = {}
+    section = None
+    for line in open(path):
+        if line.startswith("Ports, "):
+            section = line.split()[1]
+            continue
+        if section != "func" or not line.strip() or line.startswith("group"):
+            continue
+        match = re.match(r"^(\S+(?:, \S+)*)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$", line)
+        if not match:
+            fail("unparsed line in %s: %s" % (path, line.rstrip()))
+        ports[match.group(1)] = (match.group(7), match.group(8))
+    for group in ("pix_*", "rgb_*", "reg_req, reg_we, reg_addr, reg_wdata", "reg_ack, reg_rdata"):
+        if group not in ports:
+            fail("%s has no functional row for %s" % (path, group))
+    return ports
+
+
+def read_def(build):
+    """Cells, SLVT cells and hold buffers of the final DEF."""
+    path = os.path.join(build, "flow", "final.def")
+    if not os.path.exists(path):
+        fail("no final DEF at %s" % path)
+    cells = slvt = hold = 0
+    in_components = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if not in_components:
+            continue
+        match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
+        if not match:
+            continue
+        name, master = match.groups()
+        if master.startswith("fakeram") or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        cells += 1
+        if master.endswith("_SL"):
+            slvt += 1
+        if name.startswith("hold"):
+            hold += 1
+    if not cells:
+        fail("no standard cells in %s" % path)
+    return cells, slvt, hold
+
+
+def read_worst(build):
+    path = os.path.join(build, "flow", "classes_final_func.txt")
+    if not os.path.exists(path):
+        return None
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith("worst paths"):
+            row = lines[index + 1]
+            match = re.match(r"^\s*(-?[0-9.]+) (\S+) -> (\S+) \| (\d+) levels", row)
+            if not match:
+                fail("unparsed worst path in %s: %s" % (path, row))
+            return match.groups()
+    fail("no worst paths in %s" % path)
+
+
+def ps(value_ns, sign=True):
+    value = value_ns * 1000.0
+    return ("%+.1f" if sign else "%.1f") % value
+
+
+def unit(name):
+    return name.split(".")[0] if "." in name else name
+
+
+def column(build, grade):
+    figures, path = read_report(build, grade)
+    ports = read_readback(build)
+    cells, slvt, hold = read_def(build)
+    worst = read_worst(build)
+
+    def figure(key):
+        if key not in figures:
+            fail("%s has no figure %s" % (path, key))
+        return figures[key]
+
+    rows = []
+    rows.append(("clk period, func and mbist", "%.0f ps" % (figure("period_clk_ns") * 1000)))
+    for mode in ("func", "mbist", "shift"):
+        rows.append(("setup, %s, SS / TT / FF" % mode,
+                     " / ".join(ps(figure("setup_slack_%s_%s_ns" % (mode, corner))) for corner in ("SS", "TT", "FF"))))
+        rows.append(("hold, %s, SS / TT / FF" % mode,
+                     " / ".join(ps(figure("hold_slack_%s_%s_ns" % (mode, corner))) for corner in ("SS", "TT", "FF"))))
+    if worst:
+        slack, start, end, levels = worst
+        rows.append(("worst path, func, SS", "%+.1f, %s to %s, %s levels" % (float(slack), unit(start), unit(end), levels)))
+    else:
+        rows.append(("worst path, func, SS", "not classed"))
+    rows.append(("pixel inputs, setup SS / hold FF", "%s / %s" % ports["pix_*"]))
+    rows.append(("RGB outputs, setup SS / hold FF", "%s / %s" % ports["rgb_*"]))
+    rows.append(("register inputs, setup SS / hold FF", "%s / %s" % ports["reg_req, reg_we, reg_addr, reg_wdata"]))
+    rows.append(("register outputs, setup SS / hold FF", "%s / %s" % ports["reg_ack, reg_rdata"]))
+    rows.append(("SLVT share of placed cells", "%.1f%% (%d of %d)" % (100.0 * slvt / cells, slvt, cells)))
+    rows.append(("synthesized / placed cells", "%d / %d" % (figure("synth_cells"), figure("placed_cells"))))
+    rows.append(("hold buffers", "%d" % hold))
+    rows.append(("power, workload", "%.1f mW" % figure("power_mw")))
+    rows.append(("static IR drop, worse rail", "%.2f%%" % figure("ir_drop_pct")))
+    rows.append(("wire length", "%.0f um" % figure("wire_length_um")))
+    rows.append(("DRC, router violations", "%d, %d" % (figure("drc_violations"), figure("router_violations"))))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--run", action="append", required=True, help="LABEL=BUILD_DIR:GRADE")
+    parser.add_argument("--out")
+    args = parser.parse_args()
+
+    labels = []
+    columns = []
+    for run in args.run:
+        match = re.match(r"^([^=]+)=(.+):([A-Za-z0-9_]+)$", run)
+        if not match:
+            fail("--run %s is not LABEL=BUILD_DIR:GRADE" % run)
+        label, build, grade = match.groups()
+        labels.append(label)
+        columns.append(column(build, grade))
+
+    names = [name for name, _ in columns[0]]
+    table = [["figure"] + labels]
+    for index, name in enumerate(names):
+        table.append([name] + [col[index][1] for col in columns])
+    widths = [max(len(row[i]) for row in table) for i in range(len(table[0]))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [".. Generated by scripts/run_table.py from each build's sign-off report, read-back table and final DEF.", "", rule]
+    lines.append(" ".join(cell.ljust(width) for cell, width in zip(table[0], widths)).rstrip())
+    lines.append(rule)
+    for row in table[1:]:
+        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        open(args.out, "w").write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
