@@ -4,7 +4,9 @@
 Each --run is LABEL=BUILD_DIR:GRADE. A build folder gives the sign-off
 report (signoff/GRADE/report.json), the hand-off read-back table
 (handoff/readback/table.txt), the final DEF (SLVT cells, hold buffers) and,
-where made, the path classes of the finished layout (flow/classes_final_func.txt).
+where made, the path classes of the finished layout (flow/classes_final_func.txt)
+and the macro path slacks (flow/macro_paths_MODE.txt); a column says "not run"
+for those that were not made.
 A figure whose source is missing or cannot be read stops the script, so that
 no column is filled by a guess.
 
@@ -126,9 +128,23 @@ def column(build, grade):
                      " / ".join(ps(figure("hold_slack_%s_%s_ns" % (mode, corner))) for corner in ("SS", "TT", "FF"))))
     if worst:
         slack, start, end, levels = worst
-        rows.append(("worst path, func, SS", "%+.1f, %s to %s, %s levels" % (float(slack), unit(start), unit(end), levels)))
+        rows.append(("worst path, func, SS (path classes)", "%+.1f, %s to %s, %s levels" % (float(slack), unit(start), unit(end), levels)))
     else:
-        rows.append(("worst path, func, SS", "not classed"))
+        rows.append(("worst path, func, SS (path classes)", "not run"))
+    macro = []
+    for mode in ("func", "mbist"):
+        path = os.path.join(build, "flow", "macro_paths_%s.txt" % mode)
+        if not os.path.exists(path):
+            macro = None
+            break
+        match = re.match(r"^\S+\s+into macros (-?[0-9.]+) from macros (-?[0-9.]+)", open(path).readline())
+        if not match:
+            fail("unparsed first line in %s" % path)
+        macro.append(match.groups())
+    if macro:
+        rows.append(("into macros func / mbist, from macros", "%+.1f / %+.1f, %+.1f" % (float(macro[0][0]), float(macro[1][0]), float(macro[0][1]))))
+    else:
+        rows.append(("into macros func / mbist, from macros", "not run"))
     rows.append(("pixel inputs, setup SS / hold FF", "%s / %s" % ports["pix_*"]))
     rows.append(("RGB outputs, setup SS / hold FF", "%s / %s" % ports["rgb_*"]))
     rows.append(("register inputs, setup SS / hold FF", "%s / %s" % ports["reg_req, reg_we, reg_addr, reg_wdata"]))
