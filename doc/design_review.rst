@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it, working concrete cases through it. A second
 set of cases (S1 to S4) came later from a reading of the plan and the
 requirements, a third (S5 to S11) from a reading of the signed-off
-design, its documents and its run records, and a fourth (S12 and S13) from
-a reading of the hand-off of release 1.0 from the chip's side. Each row gives the failing case, its severity, the fix now in
+design, its documents and its run records, a fourth (S12 and S13) from
+a reading of the hand-off of release 1.0 from the chip's side, and a fifth
+(S14 and S15) from a reading of release 1.1 and the request for a faster
+speed grade. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -249,6 +251,35 @@ their plusargs (``test=NAME``).
      - hand-off read-back, which fails on any unclocked register or
        unconstrained endpoint in every mode and was seen to fail on the 1.0
        shift SDC; runs closure-2 and release-2
+
+   * - S14
+     - In shift the constraints set ``test_mode`` only at the pins that
+       ``scan_out_gate_*/B`` finds, and set nothing when none is found. A
+       netlist whose gates were renamed or lost would then leave chain ends
+       untimed in shift without a message.
+     - medium
+     - On a netlist with its chains (a scan input with loads), the shift
+       constraints stop with an error unless they find one scan output gate
+       for each scan output. The netlist from synthesis, which has no chains
+       yet, still reads.
+     - own check ``check-shift-constraints`` on the final netlist of each
+       grade, and the sign-off fault ``scan_out_gate_renamed``, which renames
+       one gate in a copy and must see the error (every sign-off run)
+   * - S15
+     - Release 1.1 met 889 ps with +40.2 ps at SS. At 800 ps its layout
+       misses by 49.6 ps on 456 endpoints, all in the arithmetic of the two
+       passes (the divides, the direction weights and products, and the
+       refinement), with cell delay 98% of each path and full adders 39% of
+       the arcs (run grade1250-1).
+     - high (for the 1.25 GHz grade)
+     - The 1.25 GHz grade is a build setting with its own constraints,
+       build folder and sign-off configuration, from the same RTL, outline
+       and pin plan. Synthesis at 800 ps and the flow's repair (sizing,
+       buffering, Vt swap) closed it, with SLVT on 15.8% of the placed cells;
+       no RTL change and no useful skew were needed (Floorplan note, section
+       The 1.25 GHz grade).
+     - runs grade1250-1 (where it stood) and closure-3 (sign-off of both
+       grades from one clean checkout)
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to

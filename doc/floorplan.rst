@@ -4,8 +4,10 @@ Floorplan note
 The block is laid out along its data flow, from the pixel input on the west
 edge through the raw store, the first pass and the color-difference store to
 the RGB output on the east edge. The register port is on the north edge and
-the test pins on the south edge. Figures from placement are those of run
-closure-2.
+the test pins on the south edge. Both speed grades share the outline,
+regions and pins. Figures from placement are those of run closure-2 (the
+1.125 GHz grade, whose layout is unchanged in release 1.2) unless the
+section The 1.25 GHz grade gives them.
 
 .. image:: ../runs/closure-2.png
    :width: 100%
@@ -177,6 +179,93 @@ store, 4 and 5 in the first pass, 8 in the color-difference store, and 0
 (with the pixel input registers in the west strip), 3, 6, 7, 9 and 10 span
 a border. Chain 10 holds the RGB output registers, with 820 flops in the
 second pass and 40 in the color-difference store.
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade (``demosaic_1250``) runs ``clk`` at 800 ps in the
+functional and memory test modes and keeps everything else: ``reg_clk`` at
+4.0 ns, shift at 5.0 ns, the port budgets in ns, the latency of 36 cycles,
+the outline, the regions, the pin plan and the pin table. Only the grade's
+constraints differ (``constraints/demosaic_1250``), and synthesis and every
+layout stage read the period from them, so no flow setting holds a period.
+
+Where it stood. Run grade1250-1 timed the layout of release 1.1 at 800 ps:
+-49.6 ps worst slack, -8,212.8 ps in total, on 456 endpoints, in the
+functional and memory test modes alike. Every failing path lies inside the
+arithmetic of the two passes, and wires take under 1.5% of their arrival on
+all classes but one (3.6%). Into the macros that layout keeps +30.6 ps, out
+of them +463.3 ps, and no port path or crossing fails.
+
+The plan, by class of failing path, with each class's worst slack in the
+release 1.1 layout and in the grade's signed-off layout (run closure-3),
+both at 800 ps and SS:
+
+=========================================== ========== ========== =======================================
+class (start unit to end unit, most levels) release    closure-3  what closes it
+                                            1.1
+=========================================== ========== ========== =======================================
+first-pass divide: ``u_norm_recip`` to the  -49.6 ps   +50.0 ps   synthesis at 800 ps, which maps the
+quotient registers (20)                                           arithmetic for the shorter period and
+                                                                  puts SLVT on its late arcs
+direction weights and products:             -45.8 ps   +30.3 ps   the same; full adders (FAx1, the only
+``g_direction`` to the first pass (26)                            size) are the slowest arcs
+refinement weights and products:            -42.6 ps   +26.6 ps   the same, and the flow's setup repair
+``u_refine`` within (30)                                          after the tree and after routing
+                                                                  (sizing, buffering, Vt swap)
+refinement divide: ``u_refine.u_norm`` to   -38.1 ps   +38.2 ps   the same
+``u_refine`` (22)
+window to direction candidates:             -38.1 ps   +32.9 ps   the same
+``u_raw_window`` to ``g_direction`` (22)
+first pass to the direction units (26)      -36.3 ps   +49.1 ps   the same
+color-difference window to refinement (18)  -24.7 ps   +67.3 ps   the same
+frame control within (21)                   -21.2 ps   +100.1 ps  the same
+color-difference store to window (21)       -9.0 ps    +45.4 ps   the same
+=========================================== ========== ========== =======================================
+
+The levers, in the order they were to be taken, each judged at placement
+and after the tree before the next:
+
+1. Threshold voltage and synthesis. Synthesis at the grade's period, with
+   SLVT allowed at a price that keeps it to late arcs, then the flow's
+   repair, which sizes, buffers and swaps Vt. The floorplan check counts
+   the SLVT share of the final layout against the specification's 35%.
+2. Sizing and buffering, in the flow's repair after placement, after the
+   tree and after routing, with the margins of release 1.1: hold repair to
+   10 ps after the tree and after routing, setup to 10 ps and 5 ps.
+3. Placement. Not a lever here: the paths are cell delay, and the regions,
+   the collars and the port registers at their pins stay as in release 1.1.
+4. Useful skew. The tree launched the worst paths of release 1.1 20 to
+   30 ps after their captures. A scripted stage after the tree could delay
+   capture leaves with buffers on their leaf nets; it was held back for
+   paths that the first two levers did not close.
+5. RTL. Restructuring inside a stage, or moving logic between stages with
+   the latency unchanged, only where the timing report shows that
+   implementation cannot close a path.
+
+Result. The first two levers closed every class, so useful skew and RTL
+changes were not needed, and the grade has the same RTL as the 1.125 GHz
+grade. Synthesis at 800 ps gave 44,417 cells (43,346 at 889 ps). The first
+build met 800 ps by 53.5 ps at placement with ideal clocks (run
+grade1250-1), and the signed-off layout (run closure-3) by +27.1 ps at SS,
+with hold at +8.8 ps at FF and SLVT on 15.8% of the 51,720 placed cells
+(4.7% in the 1.125 GHz grade). On the worst path to each of the 2,000 worst
+endpoints, SLVT takes 53% of the cell arcs (37% on the failing paths of
+release 1.1 at 800 ps) and full adders 27% (39%), and the data arrival of
+the worst path fell from 731.8 ps to 592.5 ps. Wires take at most 3.0% of
+the arrival in the classes inside the passes, and 6.3% from the
+color-difference store to its window.
+
+The macro paths rest on the platform's SRAM views, which are typical only
+(0.7 V, 25 C) and get twice the cells' derate (10% late and early) in place
+of an SS view. At 800 ps the functional paths into the macros keep +83.1 ps
+in closure-3 (the memory test paths +249.7 ps, the paths out of the macros
++466.1 ps), which is 10.4% of the period against 13.5% (+119.6 ps of
+889 ps) in release 1.1. Those figures are estimates: a real SRAM at SS has
+a longer setup and clock-to-output than its typical view plus 10%, and the
+margin left for that difference is smaller in this grade. The chip must
+time the block with the memory vendor's SS views before it signs off the
+1.25 GHz grade.
 
 What the chip must keep
 -----------------------

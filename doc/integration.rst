@@ -14,16 +14,40 @@ the pins, the power grid and what the chip must keep around each instance
 are in the Floorplan note. These notes give what the chip team needs to
 connect, time and test the three instances.
 
-The layout of release 1.1 is run closure-2, a sign-off from a clean
-checkout. Figures marked closure-2 come from its layout, its sign-off
-report and the read-back of its views.
+Speed grades
+------------
+
+The block comes in two speed grades from one RTL, one outline and one pin
+plan. They differ only in the core clock of the functional and memory test
+modes; ``reg_clk`` (4.0 ns), scan shift (5.0 ns), the port budgets in ns,
+the latency (36 cycles) and the function are the same.
+
+============== ========== ======================== ============================== ===========================
+grade          ``clk``    mode constraints         views                          sign-off configuration
+============== ========== ======================== ============================== ===========================
+1.125 GHz      889 ps     ``constraints/*.sdc``    ``build/demosaic/handoff/``    ``signoff/demosaic.toml``
+1.25 GHz       800 ps     ``constraints/``         ``build/demosaic_1250/``       ``signoff/demosaic_1250``
+                          ``demosaic_1250/*.sdc``  ``handoff/``                   ``.toml``
+============== ========== ======================== ============================== ===========================
+
+``make GRADE=demosaic_1250 ...`` builds and checks the 1.25 GHz grade;
+``GRADE`` defaults to the 1.125 GHz grade (``demosaic``). The two grades
+are separate layouts: a chip takes every view of one grade from that
+grade's folder and mixes none. The file names inside the folders are the
+same, so the folder names the grade. The pin table below holds for both.
+
+The 1.125 GHz layout of release 1.2 is byte for byte that of release 1.1
+(run closure-2, a sign-off from a clean checkout), so figures marked
+closure-2 come from its layout, its sign-off report and the read-back of
+its views. The 1.25 GHz grade's figures are from run closure-3 and are
+given in the section The 1.25 GHz grade.
 
 Views
 -----
 
-``make handoff`` writes the views from the final routed database into
-``build/handoff/``, and rebuilds the layout first if any of its inputs has
-changed. The timing views and parasitics are written in one session for
+``make handoff`` writes the views of a grade from its final routed database
+into ``build/GRADE/handoff/``, and rebuilds the layout first if any of its
+inputs has changed. The timing views and parasitics are written in one session for
 each corner, because with both corners loaded the fast view would take the
 slow clock-to-output delays.
 
@@ -194,6 +218,65 @@ bound. The shift views add setup arcs on ``test_mode``, ``scan_en`` and the
 scan inputs, and clock-to-output arcs on the scan outputs (at most 390.4 ps
 at SS).
 
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade has the same ports, pins, budgets outside the block and
+modes. With ``clk`` at 800 ps the time inside the block on the pixel and
+RGB ports is 418 ps (800 ps less the 355 ps budget and the 27 ps setup
+uncertainty), against 507 ps in the 1.125 GHz grade; the register, test
+and BIST figures are unchanged. Its figures below are from run closure-3
+and the read-back of its views.
+
+The mean arrival of the block's clocks at its port registers:
+
+=========== ============= ============= =============
+clock       SS (ps)       TT (ps)       FF (ps)
+=========== ============= ============= =============
+``clk``     184.1         136.1         109.9
+``reg_clk`` 67.9          50.0          40.1
+=========== ============= ============= =============
+
+The sign-off's port skew is 11.5 ps, against 40 ps allowed (5% of 800 ps).
+A chip that carries both grades must balance each grade's neighbors to its
+own arrival.
+
+Port timing of the func views, in ps, with the same columns as above (the
+mbist views are equal):
+
+==================================================== =========== ====== ===== ===== ===== ======== =======
+ports                                                clock       SS     SS    FF    FF    slack SS hold FF
+==================================================== =========== ====== ===== ===== ===== ======== =======
+``pix_*``                                            ``clk``     7.6    79.2  -12.4 62.1  +225.0   +24.1
+``rgb_*``                                            ``clk``     287.2  262.6 164.2 152.4 +298.5   +42.1
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 42.2   2.3   18.3  10.4  +1,865.2 +12.9
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 202.6  170.5 110.0 94.6  +1,822.6 +50.1
+``reg_rst_n``                                        ``reg_clk`` -2.2   none  -4.7  none  +1,875.0 none
+``rst_n``                                            ``clk``     -103.5 none  -68.8 none  +552.3   none
+``scan_in[10:0]``                                    ``clk``     none   103.6 none  70.2  none     +15.8
+``scan_in[11]``                                      ``reg_clk`` none   16.1  none  11.2  none     +12.4
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 238.5  206.6 132.0 120.4 +1,285.0 +74.6
+==================================================== =========== ====== ===== ===== ===== ======== =======
+
+Block slack, in ps:
+
+====== ====== ============== ============= ============== =============
+mode   corner sign-off       sign-off      read-back      read-back
+              setup          hold          setup          hold
+====== ====== ============== ============= ============== =============
+func   SS     +27.1          +23.7         +24.1          +23.5
+func   FF     +319.7         +8.8          +317.8         +8.3
+mbist  SS     +27.1          +23.7         +24.1          +23.5
+mbist  FF     +319.7         +8.8          +317.8         +8.3
+shift  SS     +1,884.8       +23.7         +1,882.5       +23.5
+shift  FF     +2,112.9       +8.8          +2,113.6       +8.3
+====== ====== ============== ============= ============== =============
+
+The scan outputs' clock-to-output in the shift views is at most 451.6 ps at
+SS. The SRAM paths of this grade keep less margin for the SRAMs' own SS
+behavior than those of the 1.125 GHz grade (Floorplan note, section The
+1.25 GHz grade).
+
 Clocks and resets
 -----------------
 
@@ -261,6 +344,12 @@ only a conditional falling arc, so no rising edge reaches the 1,207 flops
 behind the gates and a flat run leaves them unclocked. Left free at SE, the
 gates pass both edges, as an open gate does. ``test_mode`` is then timed to
 each SE pin like any input, within the 2.5 ns budget.
+
+On a netlist that has its chains (a scan input with loads), the shift
+constraints stop with an error unless they find one scan output gate for
+each of the 12 scan outputs, so a renamed or lost gate cannot leave a chain
+end untimed. The netlist from synthesis, which has no chains, reads without
+them.
 
 Release 1.0 held ``test_mode`` at the port, and its shift views and SDC left
 those flops unclocked in a flat run. Its read-back listed them. From release

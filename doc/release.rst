@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds a speed grade and changes nothing of the 1.125 GHz grade's
+layout or views. The release commit and the run that signed off both grades
+are named in the README.
+
+What changed, and why:
+
+- The 1.25 GHz grade (``demosaic_1250``). ``clk`` runs at 800 ps in the
+  functional and memory test modes; ``reg_clk`` (4.0 ns), shift (5.0 ns),
+  the port budgets in ns, the latency of 36 cycles, the function, the
+  outline, the pin plan and the pin table are those of the 1.125 GHz grade.
+  The grade is a build setting (``GRADE``) with its own constraints
+  (``constraints/demosaic_1250``), build folder and sign-off configuration
+  (``signoff/demosaic_1250.toml``), from the same RTL. Release 1.1's layout
+  missed 800 ps by 49.6 ps inside the arithmetic of both passes; synthesis
+  at 800 ps and the flow's repair closed it with SLVT on 15.8% of the cells,
+  without an RTL change (Floorplan note, section The 1.25 GHz grade).
+- Chain pins from the pin table. The placement stage takes the scan chains'
+  pins from the committed pin table instead of the chains' medians, so
+  that both grades have one pin plan. The 1.125 GHz layout is unchanged by
+  it, since the table was made from that layout.
+- Shift constraints. On a netlist with its chains they stop with an error
+  unless they find one scan output gate for each scan output (review row
+  S14). A new own check reads them on the final netlist, and a sign-off
+  fault renames one gate in a copy and must see the error.
+- Synthesis stops when a constraint line fails, where it had built an
+  untimed netlist for area with only a warning.
+
+The 1.125 GHz grade: its netlist, final DEF and every hand-off view but
+the GDS are byte for byte those of release 1.1, and the GDS has the same
+cells and shapes (KLayout's layout comparison) and differs only in the
+date in its header. Only the shift SDC's source gains the gate count; the
+written ``demosaic_shift.sdc`` view is unchanged. A chip on that grade
+takes nothing again.
+
+The 1.25 GHz grade: every view is new and lies in
+``build/demosaic_1250/handoff/`` with the same file names; its port
+timing, clock arrivals and block slack are in the Integration notes,
+section The 1.25 GHz grade. Its paths into the SRAMs keep less margin for
+the SRAMs' real SS behavior (+83.1 ps of 800 ps), which the chip must judge
+with the memory vendor's SS views.
+
 Release 1.1
 -----------
 

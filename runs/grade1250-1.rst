@@ -1,5 +1,5 @@
 grade1250-1: where the design stands at 800 ps
-=============================================
+==============================================
 
 The 1.25 GHz grade (``demosaic_1250``) runs the core clock at 800 ps in the
 functional and memory test modes, against 889 ps in the 1.125 GHz grade.

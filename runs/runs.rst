@@ -138,3 +138,23 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 39,881 (die), 7,912 (cells)
      - release-2
+   * - grade1250-1
+     - d7c6bf5
+     - release 1.1's layout timed at 800 ps; a first 800 ps build to placement
+     - -49.6 (release 1.1 at 800 ps); +53.5 (placed, ideal clocks)
+     - -8,212.8; 0
+     -
+     -
+     -
+     - 39,881 (die)
+     - grade1250-1
+   * - closure-3
+     - 5eba7a4
+     - both grades: clean checkout to GDS, ``--record`` SIGNOFF PASS for each, own checks and read-back pass
+     - +27.1 (800 ps); +40.2 (889 ps)
+     - 0; 0
+     - +8.8; +7.6 (FF)
+     - 0; 0
+     - 0 router, 0 deck, each grade
+     - 39,881 (die), 8,063 and 7,912 (cells)
+     - closure-3
