@@ -57,13 +57,13 @@ check-floorplan: $(BUILD)/flow/place.def
 
 # The test command. The bench, the lock comparison (inside the bench run) and
 # the 1.125 GHz grade's checks come first; then the 1.25 GHz grade is
-# synthesized, placed and checked the same way, without its own bench run,
-# since the RTL and the bench are the same.
+# synthesized, placed and checked the same way, and its bench runs are
+# repeated at its own clk period.
 ci: model-test bench bench-d4 ci-grade
 	$(MAKE) --no-print-directory ci-grade GRADE=demosaic_1250
 
 .PHONY: ci-grade
-ci-grade: place equiv early check-floorplan
+ci-grade: place equiv early check-floorplan bench-grade
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
 
 # The whole sign-off, then the project's own checks, which run even when

@@ -33,7 +33,8 @@ grade          ``clk``    mode constraints         views                        
 ``make GRADE=demosaic_1250 ...`` builds and checks the 1.25 GHz grade;
 ``GRADE`` defaults to the 1.125 GHz grade (``demosaic``). The two grades
 are separate layouts: a chip takes every view of one grade from that
-grade's folder and mixes none. The file names inside the folders are the
+grade's folder and mixes none. In the 1.25 GHz grade ``rst_n`` should stay
+low for 26 ``clk`` cycles or more (Interface specification, section Resets). The file names inside the folders are the
 same, so the folder names the grade. The pin table below holds for both.
 
 The 1.125 GHz layout of release 1.2 is byte for byte that of release 1.1

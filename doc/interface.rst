@@ -1,7 +1,8 @@
 Interface specification
 =======================
 
-The block ``demosaic`` has two clock domains. The core (``clk``, 889 ps)
+The block ``demosaic`` has two clock domains. The core (``clk``, 889 ps in
+the 1.125 GHz grade and 800 ps in the 1.25 GHz grade)
 receives raw pixels on the west edge and sends RGB on the east edge. The
 register port (``reg_clk``, 4.0 ns) on the north edge is asynchronous to the
 core. Configuration, commands and status cross between the two over
@@ -21,7 +22,7 @@ synchronously, so both clocks must run during either reset.
 ============== === ==== =========== ================================================
 port           dir bits clock       meaning
 ============== === ==== =========== ================================================
-``clk``        in  1                core clock, 889 ps
+``clk``        in  1                core clock, 889 ps (800 ps in the 1.25 GHz grade)
 ``rst_n``      in  1    (async)     core reset
 ``pix_data``   in  12   ``clk``     raw pixel
 ``pix_valid``  in  1    ``clk``     ``pix_data`` holds a pixel
@@ -296,8 +297,8 @@ Lengths
 Each domain's reset pin passes a two-flop synchronizer, so the internal reset
 rises and falls two or three cycles of its own clock after the pin. A change
 crossing between domains is seen after at most three cycles of the receiving
-clock (``clk`` 0.889 ns, ``reg_clk`` 4 ns), and one more cycle of the
-receiving logic acts on it.
+clock (``clk`` 0.889 ns, or 0.8 ns in the 1.25 GHz grade, ``reg_clk`` 4 ns),
+and one more cycle of the receiving logic acts on it.
 
 ``rst_n`` must stay low for at least 24 ``clk`` cycles. Every core register
 clears on the first edge, but the reset must also clear the three handshakes
@@ -318,6 +319,13 @@ total, internal reset high                       18.7
 reset by one cycle, which gives 22, and 24 leaves a margin of two. The same
 18.7 ns is more than two ``reg_clk`` periods, so the register domain always
 sees the core reset.
+
+In the 1.25 GHz grade the last step takes 2.4 ns (3 x 0.8), and the total
+of 18.4 ns is 23 ``clk`` cycles, or 24 with the synchronizer. The minimum of
+24 cycles still holds, with no margin. The bench's runs at 800 ps (own
+check ``bench-grade``), whose resets last the minimum of 24 cycles unless a
+case sets another length, pass. A chip on that grade should hold ``rst_n``
+low for 26 cycles or more to keep the margin of two.
 
 ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. The internal
 register reset must last two edges: the first lowers the configuration
@@ -347,9 +355,9 @@ until the first pixel of a new frame.
   BUSY, DONE, FAIL, MACRO_FAIL, PENDING, FLUSHING and CORE_CONFIG_VALID read
   0, and ``mbist_done`` and ``mbist_fail`` are low.
 - Framing flags already in STATUS stay set. A framing event sampled fewer
-  than 16 ``reg_clk`` cycles (72 ``clk`` cycles) before ``rst_n`` falls may
-  be lost, because the reset clears the word that the core is gathering and
-  the status transfer in flight. An event sampled earlier is always in
+  than 16 ``reg_clk`` cycles (72 ``clk`` cycles at 889 ps, 80 at 800 ps)
+  before ``rst_n`` falls may be lost, because the reset clears the word
+  that the core is gathering and the status transfer in flight. An event sampled earlier is always in
   STATUS.
 
 Register reset alone

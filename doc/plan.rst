@@ -1,14 +1,15 @@
 Demosaic engine specification
 =============================
 
-The block ``demosaic`` turns a Bayer raw stream into RGB at one pixel per
-core clock (``clk``, 889 ps). Pixels enter on the west edge, pass a raw line
-store and a first pass that estimates green and a color difference for every
-site, then a color-difference store and a second pass that refines both color
-differences and rebuilds RGB, and leave on the east edge. A register port on
-its own clock (``reg_clk``, 4 ns, asynchronous) sits on the north edge and the
-test pins on the south edge. The block is flat, in ASAP7, with 16 single-port
-SRAM macros, memory BIST and full scan.
+The block ``demosaic`` turns a Bayer raw stream into RGB at one pixel per core
+clock (``clk``, 889 ps, or 800 ps in the 1.25 GHz speed grade). Pixels enter
+on the west edge, pass a raw line store and a first pass that estimates green
+and a color difference for every site, then a color-difference store and a
+second pass that refines both color differences and rebuilds RGB, and leave on
+the east edge. A register port on its own clock (``reg_clk``, 4 ns,
+asynchronous) sits on the north edge and the test pins on the south edge. The
+block is flat, in ASAP7, with 16 single-port SRAM macros, memory BIST and full
+scan.
 
 Ports, registers and their outcomes are given in the interface specification.
 This document gives the algorithm, the stores, the frame

@@ -30,6 +30,12 @@ What changed, and why:
   fault renames one gate in a copy and must see the error.
 - Synthesis stops when a constraint line fails, where it had built an
   untimed netlist for area with only a warning.
+- The bench at the grade's period. The sign-off runs the bench at the
+  design description's 889 ps. A new own check runs every bench run again
+  at a grade's own period, so the 1.25 GHz grade's handshakes are
+  simulated at their own clock ratio. The Interface specification gives
+  the grade's figures where they differ (the core reset minimum holds with
+  no margin, and 26 cycles are advised).
 
 The 1.125 GHz grade: its netlist, final DEF and every hand-off view but
 the GDS are byte for byte those of release 1.1, and the GDS has the same

@@ -109,7 +109,28 @@ At placement, in both modes::
 The same classes lead, now with SLVT on half of their arcs. The flow's own
 report on the same build went on to +22.2 ps after the clock tree and its
 repair and +24.9 ps (SS) / +8.9 ps hold (FF) on the finished layout, with no
-router violation; the sign-off of that layout is run grade1250-2.
+router violation. Run grade1250-2 is that layout's sign-off.
+
+Before and after, at 800 ps and SS, functional mode (the first column is a
+finished layout with propagated clocks, the second a placed one with ideal
+clocks, so the second does not yet carry the tree's skew):
+
+=================================== ======================= =======================
+figure                              release 1.1 layout      first 800 ps build,
+                                                            placed
+=================================== ======================= =======================
+worst slack                         -49.6 ps                +53.5 ps
+total negative slack                -8,212.8 ps             0
+failing endpoints                   456                     0
+SLVT share of the classed paths'    37% (failing paths)     50% (worst path to the
+cell arcs                                                   worst endpoints)
+full adders among those arcs        39%                     28%
+synthesized cells (SLVT)            43,346 (675)            44,433 (1,006)
+=================================== ======================= =======================
+
+Unchecked here: hold, the other corners, the macro paths of the new build
+and everything after placement. Run grade1250-2 signed off that build's
+layout first, and run closure-3 the grade's final layout.
 
 From these figures the Floorplan note (section The 1.25 GHz grade) sets the
 grade's plan.

@@ -148,6 +148,16 @@ left empty where the run stopped earlier.
      -
      - 39,881 (die)
      - grade1250-1
+   * - grade1250-2
+     - d7c6bf5
+     - first 1.25 GHz sign-off in the working build: FAIL on configuration (design, power, ir, record), timing passes
+     - +33.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 39,881 (die)
+     - grade1250-2
    * - closure-3
      - 5eba7a4
      - both grades: clean checkout to GDS, ``--record`` SIGNOFF PASS for each, own checks and read-back pass

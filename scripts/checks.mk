@@ -14,7 +14,7 @@ MACRO_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv tb/m
 # The RTL instantiates these cells too. Netlists take them from the cell models.
 RTL_CELL_MODELS := tb/models/AO22x1_ASAP7_75t_L.sv
 
-.PHONY: equiv scan-sim reset-sim
+.PHONY: equiv scan-sim reset-sim bench-grade
 
 # PLACED NETLIST
 $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb flow/write_netlist.tcl
@@ -53,3 +53,34 @@ reset-sim: $(RESET_RTL) scripts/reset_x_sim.sv
 	@printf '%s\n' $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_RTL) scripts/reset_x_sim.sv > $(CHECKS_DIR)/reset/files.f
 	$(call SIM_RUN,$(CHECKS_DIR)/reset/files.f,reset_x_sim) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
 	  status=$$?; grep -h 'reset_x_sim:' $(CHECKS_DIR)/reset/sim.log; exit $$status
+
+# BENCH AT THE GRADE'S PERIOD
+# The sign-off runs the bench at the design description's clk period. A grade
+# with another period runs every bench run again at its own, because the
+# handshakes between clk and reg_clk then meet at another ratio. BENCH_RTL can
+# name another set of RTL files.
+BENCH_RTL       ?= $(RTL_FILES)
+BENCH_GRADE_DIR := $(CHECKS_DIR)/bench_grade
+
+bench-grade:
+	@mkdir -p $(BENCH_GRADE_DIR)
+	@read -r period relation < <(python3 scripts/grade_period.py signoff/$(GRADE).limits.toml design.json) || exit 1; \
+	if [ "$$relation" = same ]; then \
+	  echo "bench-grade: clk at $$period ns is the design description's period, at which the sign-off runs the bench; nothing to add"; exit 0; \
+	fi; \
+	printf '%s\n' $(wildcard tb/models/*.sv) $(BENCH_RTL) tb/demosaic_tb.sv > $(BENCH_GRADE_DIR)/files.f; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_GRADE_DIR)/plusargs.txt || exit 1; \
+	status=0; runs=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); \
+	  $(call SIM_RUN,$(BENCH_GRADE_DIR)/files.f,demosaic_tb) $$args +period_ns=$$period > $(BENCH_GRADE_DIR)/run$$runs.log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_GRADE_DIR)/run$$runs.log; then \
+	    echo "bench-grade $$args: pass"; \
+	  else \
+	    echo "bench-grade $$args: FAIL (exit $$code, $(BENCH_GRADE_DIR)/run$$runs.log)"; status=1; \
+	  fi; \
+	done < $(BENCH_GRADE_DIR)/plusargs.txt; \
+	if [ $$runs -eq 0 ]; then echo "bench-grade: no bench runs found"; status=1; fi; \
+	echo "bench-grade: $$runs runs at clk $$period ns, $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status

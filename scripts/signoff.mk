@@ -1,7 +1,7 @@
 # The project's own sign-off checks on the finished layout. Each runs even
 # when an earlier one fails, and own-checks fails if any of them does.
 
-OWN_CHECKS := check-floorplan-final check-mbist check-shift-constraints scan-sim-final reset-sim handoff-readback
+OWN_CHECKS := check-floorplan-final check-mbist check-shift-constraints scan-sim-final reset-sim bench-grade handoff-readback
 
 .PHONY: own-checks check-floorplan-final check-mbist check-shift-constraints scan-sim-final
 
