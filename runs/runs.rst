@@ -168,3 +168,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck, each grade
      - 39,881 (die), 8,063 and 7,912 (cells)
      - closure-3
+   * - release-3
+     - 2248aeb
+     - release 1.2: clean checkout to GDS for both grades, ``--release`` SIGNOFF PASS for each, own checks and read-back pass
+     - +27.1 (800 ps); +40.2 (889 ps)
+     - 0; 0
+     - +8.8; +7.6 (FF)
+     - 0; 0
+     - 0 router, 0 deck, each grade
+     - 39,881 (die), 8,063 and 7,912 (cells)
+     - release-3
