@@ -47,9 +47,10 @@ for netlist in "${netlists[@]}"; do
 done
 
 # PROOFS
-# The first netlist is proved against the RTL. Each later one keeps the
-# register names of the one before it and is proved against that netlist
-# register by register, which needs no hints from synthesis.
+# The first netlist is proved against the RTL. Each later one is proved
+# against the netlist before it. Both proofs leave the registers free (mode
+# replace), because the placed netlist holds spare flops that have no
+# partner; a spare reaches only scan inputs, which scan_en held low hides.
 cd "$work"
 failed=0
 golden=""
