@@ -63,7 +63,7 @@ ci: model-test bench bench-d4 ci-grade
 	$(MAKE) --no-print-directory ci-grade GRADE=demosaic_1250
 
 .PHONY: ci-grade
-ci-grade: place equiv early check-floorplan bench-grade
+ci-grade: place equiv early check-floorplan spare-mix bench-grade
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
 
 # The whole sign-off, then the project's own checks, which run even when

@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
-PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES) $(PIN_TABLE)
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES) $(PIN_TABLE)
 
 .PHONY: synth floorplan place place-reports pin-table FORCE
 
@@ -77,3 +77,9 @@ $(FLOW_DIR)/classes_place_%.txt: $(FLOW_DIR)/place.odb flow/path_classes.tcl $(S
 
 $(FLOW_DIR)/classes_final_%.txt: $(FLOW_DIR)/final.odb flow/path_classes.tcl $(SDC_FILES) $(BUILD)/signoff/$(GRADE)/parasitics/SS.spef
 	MODE=$* STAGE=final SPEF=$(BUILD)/signoff/$(GRADE)/parasitics/SS.spef REPORT=$@ BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/path_classes.tcl > $(FLOW_DIR)/classes_final_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/classes_final_$*.log; exit 1; }
+
+# The spare cluster's kinds and counts, derived from the control logic of the
+# synthesized netlist and compared with the flow's settings.
+.PHONY: spare-mix
+spare-mix: $(SYNTH_DIR)/demosaic.v
+	python3 scripts/spare_mix.py --netlist $< --settings flow/settings.tcl

@@ -99,11 +99,17 @@ foreach term [$block getBTerms] {
     lappend port_registers $second
   }
 }
+puts "port registers at their pins: [llength $port_registers]"
+
+# SPARE CELLS
+# Placed by rule on this first placement, held through the timing-driven
+# one, and stitched with the other flops.
+source flow/spares.tcl
+
 detailed_placement
-foreach inst $port_registers {
+foreach inst [concat $port_registers $spares] {
   $inst setPlacementStatus FIRM
 }
-puts "port registers at their pins: [llength $port_registers]"
 
 # SCAN CHAINS AND PINS
 source flow/scan_stitch.tcl
@@ -234,8 +240,8 @@ check_macros
 global_connect
 check_supplies
 
-# Later legalization may nudge the port registers again.
-foreach inst $port_registers {
+# Later legalization may nudge the port registers and spares again.
+foreach inst [concat $port_registers $spares] {
   $inst setPlacementStatus PLACED
 }
 

@@ -49,3 +49,32 @@ set SLVT_SHARE_MAX 0.35
 # ROUTING
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+
+# SPARE CELLS
+# The cluster's kinds and counts follow the cell mix of the control logic
+# (Floorplan note, section Spare cells). Kind, cell, count.
+set SPARE_CLUSTER {
+  inv_x1 INVx1_ASAP7_75t_L   2
+  inv_x4 INVx4_ASAP7_75t_L   2
+  buf_x2 BUFx2_ASAP7_75t_L   1
+  buf_x4 BUFx4_ASAP7_75t_L   1
+  nand2  NAND2x1_ASAP7_75t_L 1
+  nor2   NOR2x1_ASAP7_75t_L  1
+  aoi21  AOI21x1_ASAP7_75t_L 1
+  oai21  OAI21x1_ASAP7_75t_L 1
+  aoi22  AOI22x1_ASAP7_75t_L 2
+  oai22  OAI22x1_ASAP7_75t_L 1
+  xor2   XOR2x2_ASAP7_75t_L  1
+  flop   SDFHx1_ASAP7_75t_L  2
+}
+set SPARE_FLOP_CELL SDFHx1_ASAP7_75t_L
+set SPARE_REG_CLK_PER_CLUSTER 2
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_L
+set SPARE_BOUND 30.0               ;# um from any register to a spare of each kind
+set SPARE_PLAN_MARGIN 4.0          ;# cluster extent and legalization
+set SPARE_CLUSTER_WIDTH 4.0
+set SPARE_CLUSTER_ROWS 4
+set SPARE_KEEPOUT 2.0              ;# from a region's edge: test muxes, port registers
+set SPARE_CONTROL_UNITS {u_frame_ctrl.* u_reg_block.* u_mbist_ctrl.* u_rst_sync.* u_reg_rst_sync.*}
+set SPARE_CONTROL_FLOPS 40         ;# control flops that make a tile two clusters
+set SPARE_REG_CLK_FLOPS 8          ;# reg_clk flops near a cluster that give it reg_clk flops
