@@ -9,6 +9,10 @@ import sys
 ALLOWED_ORIENTATIONS = {"N", "FN"}
 LAST_SIGNAL_LAYER = 7
 
+SUPPLY_PINS = {"VDD", "VSS"}
+SPARE_REGIONS = ("west_strip", "raw_band", "raw_channel", "first_pass", "cd_channel", "second_pass")
+SPARE_GRID = 10.0                  # um, buckets of the nearest-spare search
+
 PIN_TABLE_COLUMNS = ["group", "port", "edge", "layer", "x (um)", "y (um)"]
 PIN_EDGES = ("west", "east", "north", "south")
 # The table gives three decimals, and a shape of odd width has its centre
@@ -30,11 +34,14 @@ ORIENTATIONS = {
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    lines = iter(open(path))
+    for line in lines:
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*(;#.*)?$", line)
         if not match or match.group(2).startswith("["):
             continue
         value = match.group(2).strip()
+        while value.startswith("{") and value.count("{") > value.count("}"):
+            value += " " + next(lines).strip()
         if value.startswith("{") and value.endswith("}"):
             value = value[1:-1].split()
         settings[match.group(1)] = value
@@ -174,6 +181,25 @@ def read_def(path):
     return design
 
 
+# A spare can be the nearest one to a point of a bucket only if the bucket
+# comes as close to it as the bucket's far corner is to the spare closest to
+# that corner, so each bucket keeps only those candidates.
+def farthest_from_nearest(points, targets, size):
+    candidates = {}
+    farthest = (-1, None)
+    for x, y, name in points:
+        key = (x // size, y // size)
+        if key not in candidates:
+            left, bottom = key[0] * size, key[1] * size
+            right, top = left + size, bottom + size
+            reach = min(max(tx - left, right - tx) + max(ty - bottom, top - ty) for tx, ty in targets)
+            candidates[key] = [(tx, ty) for tx, ty in targets if max(left - tx, 0, tx - right) + max(bottom - ty, 0, ty - top) <= reach]
+        distance = min(abs(x - tx) + abs(y - ty) for tx, ty in candidates[key])
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    return farthest
+
+
 class Checker:
     def __init__(self):
         self.faults = []
@@ -222,6 +248,7 @@ def main():
     macros = {}
     standard_cells = 0
     slvt_cells = 0
+    spare_cells = 0
     for name, component in design["components"].items():
         cell = cells.get(component["master"])
         if not checker.check(cell is not None, "%s: master %s has no view" % (name, component["master"])):
@@ -238,16 +265,17 @@ def main():
         elif not any(kind in cell["class"] for kind in ("WELLTAP", "ENDCAP", "SPACER")) and not component["master"].startswith("DECAP"):
             standard_cells += 1
             slvt_cells += component["master"].endswith("_SL")
+            spare_cells += name.startswith("spare_")
     utilization = 100.0 * placed_area / core_area
     target = float(settings["CORE_UTILIZATION"])
     # The outline is sized for the target. Placement repair may add a little,
     # the clock tree comes later.
     checker.check(target - 1.0 <= utilization <= target + 3.0, "utilization %.2f%% is not within %g-%g%%" % (utilization, target - 1, target + 3))
-    figures.append("die %.3f x %.3f um, core %.1f um2, utilization %.2f%%" % (die_width, die_height, core_area, utilization))
+    figures.append("die %.3f x %.3f um, core %.1f um2, utilization %.2f%% with spares" % (die_width, die_height, core_area, utilization))
 
     slvt_share = slvt_cells / max(standard_cells, 1)
     checker.check(slvt_share <= float(settings["SLVT_SHARE_MAX"]), "SLVT share %.3f over %s" % (slvt_share, settings["SLVT_SHARE_MAX"]))
-    figures.append("SLVT %d of %d cells (%.1f%%)" % (slvt_cells, standard_cells, 100 * slvt_share))
+    figures.append("SLVT %d of %d cells, %d spares among them (%.1f%%)" % (slvt_cells, standard_cells, spare_cells, 100 * slvt_share))
 
     # MACROS AND KEEP-OUTS
     checker.check(len(macros) == 16, "%d macros, 16 expected" % len(macros))
@@ -432,6 +460,124 @@ def main():
         figures.append("chain %d: %d flops on %s" % (index, len(chain), expected))
     missing = scan_flops - chained
     checker.check(not missing, "%d scan flops are in no chain, such as %s" % (len(missing), next(iter(missing), "")))
+
+    # SPARE CELLS
+    plan = settings["SPARE_CLUSTER"]
+    kinds = {kind: (master, int(count)) for kind, master, count in zip(plan[0::3], plan[1::3], plan[2::3])}
+    reg_flop = (settings["SPARE_FLOP_CELL"], int(settings["SPARE_REG_CLK_PER_CLUSTER"]))
+    tie_master = settings["SPARE_TIE_CELL"]
+    clusters = {}
+    placed = {name for name, component in design["components"].items() if component["location"] and component["master"] in cells}
+    for name in sorted(placed):
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"(spare_c\d+)_(?:(tie)_lo|(\w+)_\d+)", name)
+        if not checker.check(match, "spare %s has no cluster and kind in its name" % name):
+            continue
+        kind = match.group(2) or match.group(3)
+        clusters.setdefault(match.group(1), {}).setdefault(kind, []).append(name)
+
+    def centre(name):
+        component = design["components"][name]
+        width, height = cells[component["master"]]["size"]
+        return component["location"][0] + width * units / 2, component["location"][1] + height * units / 2
+
+    # Clusters by kind
+    for prefix, members in sorted(clusters.items()):
+        planned = dict(kinds, tie=(tie_master, 1))
+        if "reg_flop" in members:
+            planned["reg_flop"] = reg_flop
+        for kind in sorted(set(members) - set(planned)):
+            checker.check(False, "%s holds %s, a kind that is not planned" % (prefix, members[kind][0]))
+        for kind, (master, count) in planned.items():
+            found = members.get(kind, [])
+            checker.check(len(found) == count, "%s holds %d %s, %d planned" % (prefix, len(found), kind, count))
+            for name in found:
+                checker.check(design["components"][name]["master"] == master, "%s is %s, not %s" % (name, design["components"][name]["master"], master))
+
+    # Regions
+    # The regions are found from the macros as the spare stage finds them.
+    # A halo is no region, and a spare in one is reported with the keep-outs.
+    raw_boxes = [box for name, box in boxes.items() if name.startswith("u_raw_store.")]
+    cd_boxes = [box for name, box in boxes.items() if name.startswith("u_cd_store.")]
+    middle = (core_bottom + core_top) / 2
+    lower = [box[3] for box in raw_boxes if box[3] < middle]
+    upper = [box[1] for box in raw_boxes if box[1] > middle]
+    by_region = {region: {} for region in SPARE_REGIONS}
+    if checker.check(lower and upper and cd_boxes, "no two rows of raw store macros and no color-difference store macros to find the spare regions"):
+        raw_left, raw_right = min(box[0] for box in raw_boxes), max(box[2] for box in raw_boxes)
+        cd_left, cd_right = min(box[0] for box in cd_boxes), max(box[2] for box in cd_boxes)
+        band_bottom, band_top = max(lower), min(upper)
+        for prefix, members in clusters.items():
+            points = [centre(name) for names in members.values() for name in names]
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            if x < raw_left:
+                region = "west_strip"
+            elif x < raw_right:
+                region = "raw_band" if band_bottom <= y < band_top else "raw_channel"
+            elif x < cd_left:
+                region = "first_pass"
+            elif x < cd_right:
+                region = "cd_channel"
+            else:
+                region = "second_pass"
+            by_region[region][prefix] = members
+    order = list(kinds) + ["reg_flop", "tie"]
+
+    def counts(groups):
+        total = {kind: sum(len(members.get(kind, [])) for members in groups.values()) for kind in order}
+        return "%d clusters, %d cells (%s)" % (len(groups), sum(total.values()), ", ".join("%s %d" % (kind, total[kind]) for kind in order))
+
+    figures.append("spares: %s" % counts(clusters))
+    for region in SPARE_REGIONS:
+        checker.check(by_region[region], "region %s holds no spares" % region)
+        figures.append("spares in %s: %s" % (region, counts(by_region[region])))
+
+    # Ties, open outputs, clock and scan enable
+    for prefix, members in sorted(clusters.items()):
+        tie = prefix + "_tie_lo"
+        tie_net = net_of_pin.get((tie, "L")) if tie in design["components"] else None
+        if not checker.check(tie_net and design["components"][tie]["master"].startswith("TIELO"), "%s has no tie-low cell driving a net" % prefix):
+            continue
+        for kind, names in members.items():
+            if kind == "tie":
+                continue
+            for name in names:
+                master = design["components"][name]["master"]
+                if kind.endswith("flop"):
+                    clock = "reg_clk" if kind == "reg_flop" else "clk"
+                    checker.check(net_of_pin.get((name, "D")) == tie_net, "%s/D is not on %s" % (name, tie_net))
+                    checker.check(source_port(net_of_pin.get((name, "SE"))) == "scan_en", "%s/SE is not driven from scan_en" % name)
+                    checker.check(source_port(net_of_pin.get((name, "CLK"))) == clock, "%s/CLK is not driven from %s" % (name, clock))
+                    continue
+                loose = sorted(pin for pin in cells[master]["inputs"] - SUPPLY_PINS if net_of_pin.get((name, pin)) != tie_net)
+                checker.check(not loose, "%s/%s not on %s" % (name, " ".join(loose), tie_net))
+                driving = sorted(pin for pin in cells[master]["outputs"] if (name, pin) in net_of_pin)
+                checker.check(not driving, "%s/%s drives a net" % (name, " ".join(driving)))
+
+    # Distance to the nearest spare of each kind
+    # Cell centres, Manhattan distance, with every flop that is not a spare as
+    # a register and the spare flops of its own clock.
+    bound = float(settings["SPARE_BOUND"])
+    registers = {"clk": [], "reg_clk": []}
+    for name in sorted(scan_flops & placed):
+        if name.startswith("spare_"):
+            continue
+        clock = source_port(net_of_pin.get((name, "CLK")))
+        if checker.check(clock in registers, "register %s is clocked from %s" % (name, clock)):
+            registers[clock].append(centre(name) + (name,))
+    figures.append("registers against the spares: %d on clk, %d on reg_clk" % (len(registers["clk"]), len(registers["reg_clk"])))
+    for kind in order[:-1]:
+        clock = "reg_clk" if kind == "reg_flop" else "clk"
+        points = registers[clock] if kind.endswith("flop") else registers["clk"] + registers["reg_clk"]
+        targets = [centre(name) for members in clusters.values() for name in members.get(kind, [])]
+        label = "farthest %s register from a spare %s" % (clock, kind) if kind.endswith("flop") else "farthest register from a spare %s" % kind
+        if not points or not checker.check(targets, "no spare %s for %d registers" % (kind, len(points))):
+            continue
+        distance, name = farthest_from_nearest(points, targets, SPARE_GRID * units)
+        checker.check(distance / units <= bound, "%s: %.1f um (%s), over %g um" % (label, distance / units, name, bound))
+        figures.append("%s: %.1f um (%s)" % (label, distance / units, name))
 
     for line in figures:
         print(line)
