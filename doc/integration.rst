@@ -76,6 +76,8 @@ file                            content
                                 whether the shifted bit reaches it complemented
 ``mbist_status.txt``            each BIST_STATUS macro bit with its store, bank, word
                                 width, macro master, fail pin and macro instance
+``spare_cells.txt``             each spare cell with its cluster, kind, cell, clock, scan
+                                chain and position, placement and tie net
 =============================== ==========================================================
 
 The scan maps are traced along the stitched chains in the database, and the
@@ -403,6 +405,93 @@ macro i   instance (bank b = 0 to 3)
 8+2b      ``u_cd_store.g_bank[b].u_bank.u_ram_wide.u_macro`` (256x128)
 9+2b      ``u_cd_store.g_bank[b].u_bank.u_ram_narrow.u_macro`` (256x64)
 ========= ===============================================================
+
+Spare cells
+-----------
+
+The layout carries clusters of spare cells for metal-only ECOs. Each
+cluster is a few rows of cells side by side, with one tie-low cell and a
+fixed mix of gates and scan flops taken from the cell mix of the control
+logic. The clusters are spread over every standard-cell region (the west
+strip, the band between the raw store's macro rows, the channels between
+the macros, the first pass and the second pass), so that every register has
+a spare of each kind nearby. The Floorplan note (section Spare cells) gives
+the rule and the distance. The two grades are separate layouts, so each has
+its own clusters and its own map.
+
+========== ======================= ==================================================
+kind       cell                    note
+========== ======================= ==================================================
+inv_x1     ``INVx1_ASAP7_75t_L``
+inv_x4     ``INVx4_ASAP7_75t_L``
+buf_x2     ``BUFx2_ASAP7_75t_L``
+buf_x4     ``BUFx4_ASAP7_75t_L``
+nand2      ``NAND2x1_ASAP7_75t_L``
+nor2       ``NOR2x1_ASAP7_75t_L``
+aoi21      ``AOI21x1_ASAP7_75t_L``
+oai21      ``OAI21x1_ASAP7_75t_L``
+aoi22      ``AOI22x1_ASAP7_75t_L``
+oai22      ``OAI22x1_ASAP7_75t_L``
+xor2       ``XOR2x2_ASAP7_75t_L``
+flop       ``SDFHx1_ASAP7_75t_L``  scan flop on ``clk``
+reg_flop   ``SDFHx1_ASAP7_75t_L``  scan flop on ``reg_clk``, only in the clusters near
+                                   the register block
+tie_lo     ``TIELOx1_ASAP7_75t_L`` one per cluster, drives the cluster's tie net
+========== ======================= ==================================================
+
+Instances are named ``spare_cNN_KIND_I`` for spare I of a kind in cluster
+NN, and ``spare_cNN_tie_lo`` for the tie cell, whose output is the
+cluster's tie net. As delivered:
+
+- Every input of a spare gate is on its cluster's tie net, and its output
+  is open.
+- A spare flop has D on the tie net, its clock pin on the tree of its clock
+  and SE on ``scan_en``. It is stitched into a chain of its own clock like
+  any other flop, so it shifts and captures in the scan test. The ``reg_flop``
+  spares are on chain 11 with the register block.
+- The spares are in both netlists and the GDS, and they need no
+  constraint.
+
+An ECO connects spares in metal alone. For a gate, the inputs are cut from
+the tie net and joined to the new nets, and the open output is routed to its
+loads. A spare flop already has its clock, scan enable and scan path, so the
+ECO connects only D (cut from the tie net) and takes the flop's output from
+QN, which also stays on the scan path. The flop is therefore already
+scanned, and the chain's length and inversion and ``scan_order.txt`` do not
+change. Its only output is QN, so a spare inverter of the same cluster may
+be needed behind it. The tie cell stays in place for the spares that are
+left.
+
+``spare_cells.txt`` has a header line and one line per spare, cluster by
+cluster:
+
+============ ==================================================================
+column       content
+============ ==================================================================
+name         instance name, as in ``demosaic.v``
+cluster      cluster (``cNN``, as in the name)
+kind         kind, as in the table above
+cell         cell (master)
+clock        clock port of a flop (``clk`` or ``reg_clk``), ``-`` for a gate or
+             the tie cell
+chain        scan chain of a flop, ``-`` otherwise
+position     position of a flop in its chain from ``scan_in``, as in
+             ``scan_order.txt``, ``-`` otherwise
+x, y         placement point of the cell in um from the block's lower-left
+             corner (the lower-left corner of the placed cell, as in DEF)
+orient       DEF orientation of the cell (N or FS, by row)
+tie_net      the cluster's tie net
+============ ==================================================================
+
+The map is written from the final database with the other views. ``make
+handoff`` stops if a spare has a kind or a cell other than planned, a tied
+pin off its cluster's tie net, or a spare flop on no chain. The read-back
+holds the map to the delivered netlist and scan order. Every spare instance
+of ``demosaic.v`` must be in the map with the same cell and every map line
+in the netlist, a spare gate must connect to nothing but its tie net, and
+every spare flop must have the chain and position of ``scan_order.txt``. The
+number of clusters and of spares of each kind in a grade is taken from its
+map, and the read-back prints the count of each kind.
 
 Power and IR drop
 -----------------

@@ -7,7 +7,7 @@ HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/co
 HANDOFF_MODES  := func mbist shift
 
 HANDOFF_COMMON := $(addprefix $(HANDOFF_DIR)/,demosaic.lef demosaic.v demosaic_pg.v \
-  $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode).sdc) scan_chains.txt scan_order.txt mbist_status.txt)
+  $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode).sdc) scan_chains.txt scan_order.txt mbist_status.txt spare_cells.txt)
 HANDOFF_SLOW   := $(addprefix $(HANDOFF_DIR)/,demosaic_slow.spef $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode)_slow.lib))
 HANDOFF_FAST   := $(addprefix $(HANDOFF_DIR)/,demosaic_fast.spef $(foreach mode,$(HANDOFF_MODES),demosaic_$(mode)_fast.lib))
 
@@ -35,6 +35,7 @@ $(HANDOFF_DIR)/demosaic.gds: $(FLOW_DIR)/final.gds
 # The views are read as the chip team reads them, each in a fresh session of
 # the open tools: the LEF with the GDS in KLayout, and the netlist, SPEF and
 # SDC, then the Liberty view, in the open timer for every mode and corner.
+# The spare cell map is held to the netlist and the scan order.
 # READBACK_FROM can name a copy of the views to read instead.
 READBACK_FROM    ?= $(HANDOFF_DIR)
 READBACK_DIR     := $(READBACK_FROM)/readback
@@ -50,7 +51,7 @@ readback_libs = $(foreach vt,LVT SLVT,\
 
 READBACK_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
 
-handoff-readback: $(READBACK_DIR)/layout.txt $(READBACK_DIR)/table.txt
+handoff-readback: $(READBACK_DIR)/layout.txt $(READBACK_DIR)/spares.txt $(READBACK_DIR)/table.txt
 	@grep -h '^readback' $(READBACK_DIR)/*.log
 
 $(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demosaic.gds $(READBACK_FROM)/demosaic.v $(PIN_TABLE) \
@@ -59,6 +60,12 @@ $(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demos
 	$(BACKEND_PYTHON) scripts/readback_layout.py --lef $(READBACK_FROM)/demosaic.lef --gds $(READBACK_FROM)/demosaic.gds \
 	  --netlist $(READBACK_FROM)/demosaic.v --pin-table $(PIN_TABLE) --report $@ > $(READBACK_DIR)/layout.log 2>&1 \
 	  || { rm -f $@; tail -20 $(READBACK_DIR)/layout.log; exit 1; }
+
+$(READBACK_DIR)/spares.txt: $(READBACK_FROM)/spare_cells.txt $(READBACK_FROM)/demosaic.v $(READBACK_FROM)/scan_order.txt scripts/readback_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/readback_spares.py --map $(READBACK_FROM)/spare_cells.txt --netlist $(READBACK_FROM)/demosaic.v \
+	  --order $(READBACK_FROM)/scan_order.txt --report $@ > $(READBACK_DIR)/spares.log 2>&1 \
+	  || { rm -f $@; tail -20 $(READBACK_DIR)/spares.log; exit 1; }
 
 # Each report is removed when its session finds a fault, so that make runs
 # the session again next time.

@@ -284,6 +284,7 @@ proc plain_name {inst} {
 # The summary gives each chain's ends and length. The order file lists every
 # flop from scan_in on, and whether the bit shifted in reaches its SI
 # complemented.
+set chain_place [dict create]
 set map [open $handoff_dir/scan_chains.txt w]
 set order [open $handoff_dir/scan_order.txt w]
 puts $map [format "%-5s %-12s %-13s %-8s %5s %-7s %s" chain in out clock flops inverts "first flop, last flop"]
@@ -297,6 +298,7 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
     set last $flop
     incr flops
     puts $order [format "%-5d %8d %-11s %s" $index $flops [expr {$inversions % 2 ? "yes" : "no"}] [plain_name $flop]]
+    dict set chain_place [plain_name $flop] [list $index $flops]
     incr inversions
     lassign [next_on_chain [[$flop findITerm QN] getNet]] flop extra out_port
     incr inversions $extra
@@ -309,6 +311,108 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
 }
 close $map
 close $order
+
+# SPARE CELL MAP
+# Spares are found by name (spare_cNN_KIND_I, and spare_cNN_tie_lo for the
+# tie cell of cluster NN). Each kind must have the cell that the settings give
+# it, every tied input must be on its cluster's tie net, and every spare flop
+# must be on a chain of the walk above, because an ECO team works from this
+# map.
+set spare_cell_of [dict create tie_lo $SPARE_TIE_CELL]
+foreach {kind master count} $SPARE_CLUSTER {
+  dict set spare_cell_of $kind $master
+}
+dict set spare_cell_of reg_flop $SPARE_FLOP_CELL
+set spare_kinds [dict keys $spare_cell_of]
+set spare_clock_of [dict create flop clk reg_flop reg_clk]
+set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set spare_rows {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![string match spare_* $name]} continue
+  if {[regexp {^spare_c([0-9]+)_tie_lo$} $name -> cluster]} {
+    set kind tie_lo
+    set number 0
+  } elseif {![regexp {^spare_c([0-9]+)_(.+)_([0-9]+)$} $name -> cluster kind number]} {
+    error "spare $name: name is not spare_cNN_KIND_I"
+  }
+  if {![dict exists $spare_cell_of $kind]} {
+    error "spare $name: kind '$kind' is not one of $spare_kinds"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $spare_cell_of $kind]} {
+    error "spare $name: cell $master, but kind $kind is [dict get $spare_cell_of $kind]"
+  }
+
+  # The tie cell's output and every other spare's inputs, less a flop's
+  # clock and scan pins, must be on the net that the tie cell drives.
+  set tie [$block findInst spare_c${cluster}_tie_lo]
+  set tie_output [expr {$tie eq "NULL" ? "NULL" : [output_of $tie]}]
+  if {$tie_output eq "NULL" || [$tie_output getNet] eq "NULL"} {
+    error "spare $name: cluster c$cluster has no tie cell driving a net"
+  }
+  set tie_net [[$tie_output getNet] getName]
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$kind eq "tie_lo"} {
+      set on_tie [$iterm isOutputSignal]
+    } else {
+      set on_tie [expr {[$iterm isInputSignal] && $pin ni {CLK SE SI}}]
+    }
+    if {$on_tie} {
+      set net [$iterm getNet]
+      lappend tied $pin=[expr {$net eq "NULL" ? "open" : [$net getName]}]
+    }
+  }
+  set others [lsearch -all -inline -not $tied *=$tie_net]
+  if {![llength $tied] || [llength $others]} {
+    error "spare $name: [join $others {, }] not on the tie net $tie_net"
+  }
+
+  set clock -
+  set chain -
+  set position -
+  if {[dict exists $spare_clock_of $kind]} {
+    set clock [clock_port $inst]
+    if {$clock ne [dict get $spare_clock_of $kind]} {
+      error "spare $name: clocked from $clock, but kind $kind takes [dict get $spare_clock_of $kind]"
+    }
+    if {![dict exists $chain_place $name]} {
+      error "spare flop $name is on no scan chain"
+    }
+    lassign [dict get $chain_place $name] chain position
+  }
+
+  lassign [$inst getLocation] x y
+  set x [expr {double($x - [$die xMin]) / $dbu}]
+  set y [expr {double($y - [$die yMin]) / $dbu}]
+  set orient [dict get $def_orient [$inst getOrient]]
+  set line [format "%-20s %-7s %-8s %-19s %-7s %-5s %8s %9.3f %9.3f %-6s %s" \
+    $name c$cluster $kind $master $clock $chain $position $x $y $orient $tie_net]
+  lappend spare_rows [list [scan $cluster %d] [lsearch $spare_kinds $kind] [scan $number %d] $kind $line]
+}
+if {![llength $spare_rows]} {
+  error "no spare cells in the layout"
+}
+
+# Cluster by cluster, each in the order of the settings.
+set spare_rows [lsort -integer -index 2 $spare_rows]
+set spare_rows [lsort -integer -index 1 $spare_rows]
+set spare_rows [lsort -integer -index 0 $spare_rows]
+set map [open $handoff_dir/spare_cells.txt w]
+puts $map [format "%-20s %-7s %-8s %-19s %-7s %-5s %8s %9s %9s %-6s %s" \
+  name cluster kind cell clock chain position x y orient tie_net]
+set spare_count [dict create]
+foreach row $spare_rows {
+  puts $map [lindex $row 4]
+  dict incr spare_count [lindex $row 3]
+}
+close $map
+puts "spare cell map: [llength $spare_rows] cells, by kind $spare_count"
 
 # MBIST STATUS MAP
 # Each bit of reg_rdata is followed back, one register stage at a time, until
