@@ -58,3 +58,11 @@ macro-paths: $(FLOW_DIR)/macro_paths_func.txt $(FLOW_DIR)/macro_paths_mbist.txt
 
 $(FLOW_DIR)/macro_paths_%.txt: $(FLOW_DIR)/final.odb flow/macro_paths.tcl $(BUILD)/signoff/$(GRADE)/parasitics/SS.spef
 	MODE=$* BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/macro_paths.tcl > $(FLOW_DIR)/macro_paths_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/macro_paths_$*.log; exit 1; }
+
+# A map of the spares on the finished layout: macros grey, flops blue, spare
+# gates red and spare flops yellow.
+.PHONY: spare-picture
+spare-picture: $(FLOW_DIR)/spares.png
+
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --out $@
