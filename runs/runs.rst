@@ -178,3 +178,23 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck, each grade
      - 39,881 (die), 8,063 and 7,912 (cells)
      - release-3
+   * - spares-1
+     - 1de6346 and uncommitted
+     - spare stage in working builds: count cut from 1,459 to 943 cells, paired equivalence undecided, structure check stopped on a name clash, then ``--only timing,structure`` PASS for both grades
+     - +26.7 (800 ps); +42.4 (889 ps)
+     - 0; 0
+     - +8.2; +8.8 (FF)
+     - 0; 0
+     -
+     - 39,881 (die)
+     - spares-1
+   * - closure-4
+     - 97f6cf3
+     - spare base of both grades: clean checkout to GDS, ``--record`` SIGNOFF PASS for each, own checks and read-back pass
+     - +26.7 (800 ps); +42.4 (889 ps)
+     - 0; 0
+     - +8.2; +8.8 (FF)
+     - 0; 0
+     - 0 router, 0 deck, each grade
+     - 39,881 (die), 8,243 and 7,993 (cells)
+     - closure-4

@@ -2,32 +2,32 @@ name,figure,value
 demosaic,bench_latency_cycles,36
 demosaic,bench_mbist_cycles,2646
 demosaic,bench_pixels_per_kcycle,1000
-demosaic,cell_area_um2,7912.13
+demosaic,cell_area_um2,7992.57
 demosaic,core_area_um2,38970.2
 demosaic,die_area_um2,39880.5
 demosaic,excepted_endpoints,582
 demosaic,exceptions,12
-demosaic,hold_slack_ns,0.007553
+demosaic,hold_slack_ns,0.008768
 demosaic,max_delays_ns,9.889
 demosaic,period_ns,0.889
-demosaic,power_mw,105.27
-demosaic,setup_slack_ns,0.040223
+demosaic,power_mw,105.282
+demosaic,setup_slack_ns,0.042433
 demosaic,synth_cells,43346
-demosaic,timed_endpoints,72722
-demosaic,wire_length_um,364788
+demosaic,timed_endpoints,73178
+demosaic,wire_length_um,370366
 demosaic_1250,bench_latency_cycles,36
 demosaic_1250,bench_mbist_cycles,2646
 demosaic_1250,bench_pixels_per_kcycle,1000
-demosaic_1250,cell_area_um2,8062.58
+demosaic_1250,cell_area_um2,8243.4
 demosaic_1250,core_area_um2,38970.2
 demosaic_1250,die_area_um2,39880.5
 demosaic_1250,excepted_endpoints,582
 demosaic_1250,exceptions,12
-demosaic_1250,hold_slack_ns,0.008755
+demosaic_1250,hold_slack_ns,0.00819
 demosaic_1250,max_delays_ns,9.8
 demosaic_1250,period_ns,0.8
-demosaic_1250,power_mw,114.604
-demosaic_1250,setup_slack_ns,0.027113
+demosaic_1250,power_mw,115.086
+demosaic_1250,setup_slack_ns,0.026693
 demosaic_1250,synth_cells,44417
-demosaic_1250,timed_endpoints,72722
-demosaic_1250,wire_length_um,381744
+demosaic_1250,timed_endpoints,73194
+demosaic_1250,wire_length_um,381367
