@@ -6,9 +6,11 @@ reviewers who had no part in it, working concrete cases through it. A second
 set of cases (S1 to S4) came later from a reading of the plan and the
 requirements, a third (S5 to S11) from a reading of the signed-off
 design, its documents and its run records, a fourth (S12 and S13) from
-a reading of the hand-off of release 1.0 from the chip's side, and a fifth
+a reading of the hand-off of release 1.0 from the chip's side, a fifth
 (S14 and S15) from a reading of release 1.1 and the request for a faster
-speed grade. Each row gives the failing case, its severity, the fix now in
+speed grade, and a sixth (R12 to R14) from a review of the planned spare-cell
+base and the first ECO, against the requirements, the plan and the built
+design. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -280,6 +282,44 @@ their plusargs (``test=NAME``).
        The 1.25 GHz grade).
      - runs grade1250-1 (where it stood) and closure-3 (sign-off of both
        grades from one clean checkout)
+   * - R12
+     - With an 8-cycle ``rst_n`` at 800 ps the core leaves reset at T+6.4 ns,
+       before the register side sees the core reset (T+7.0 ns) and withdraws
+       a pending START (T+11.0 ns). The core takes the request as new and
+       runs March C- for about 2,613 cycles while BIST_STATUS reads 0, and
+       the first frame after reset is lost without a flag.
+     - high
+     - Open, for the first ECO on the spare base: a counter beside the
+       ``rst_n`` synchronizer holds the core's internal reset long enough at
+       either grade. Until then the specification's reset minimum of 24
+       ``clk`` cycles stands, which holds with no margin at 800 ps
+       (Interface specification).
+     - not yet covered; the ECO's bench is to apply an 8-cycle ``rst_n``
+       in each ``reg_clk`` phase against each transfer at 889 and 800 ps
+   * - R13
+     - Spare scan flops left off the chains would fail the floorplan check
+       (scan flops in no chain) and the shift simulation (9,802 chained
+       flops against 9,802 plus the spares in the netlist), so neither grade
+       could be signed off; a spare flop that an ECO used would be a working
+       register outside full scan.
+     - medium
+     - Spare flops take their region's clock (``clk``, and ``reg_clk`` at the
+       register block) and ``scan_en`` with D tied low, and are stitched into
+       that clock's chains before the chains are cut. The chains hold 870 to
+       879 flops of 1,100, and chain 11 holds only ``reg_clk`` flops (Floorplan
+       note, section Spare cells).
+     - the floorplan check, scan map and shift simulation, which count the
+       spare flops, in runs closure-4 and release-4 (both grades)
+   * - R14
+     - Spares added after global placement change legalization, the tree and
+       the routing of both grades, so an ECO started from release 1.2 would
+       start from a base that was never released, and its metal would fit no
+       mask set.
+     - medium
+     - The spare base is its own release (1.3), signed off with
+       ``--release`` for both grades. A metal-only ECO starts from release
+       1.3's routed database as make rebuilds it.
+     - run release-4 (release 1.3 sign-off of both grades)
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to

@@ -6,8 +6,10 @@ edge through the raw store, the first pass and the color-difference store to
 the RGB output on the east edge. The register port is on the north edge and
 the test pins on the south edge. Both speed grades share the outline,
 regions and pins. Figures from placement are those of run closure-2 (the
-1.125 GHz grade, whose layout is unchanged in release 1.2) unless the
-section The 1.25 GHz grade gives them.
+1.125 GHz grade's layout of releases 1.1 and 1.2) unless a section names
+another run. Release 1.3 adds spare cells to both grades (section Spare
+cells, run closure-4), which changes the placement from there on but not
+the outline, regions, macros or pins.
 
 .. image:: ../runs/closure-2.png
    :width: 100%
@@ -69,7 +71,8 @@ word is read, selected for test and written back.
 - The 12.50 um corridor above these columns is too low for a row with its
   halo, so it carries routing only.
 
-The 1,312 test muxes stand within 3.8 um of the macro pins that they drive.
+The 1,312 test muxes stand within 3.8 um of the macro pins that they drive
+(5.2 um in the 1.25 GHz grade of release 1.3, run closure-4).
 
 Pins
 ----
@@ -171,10 +174,13 @@ clock gates (each macro's capture gate and the BIST controller's) hang on
 its upper branches. ``reg_clk`` enters on the north edge and drives a root
 buffer below the register block (129.5, 108.5) with 9 leaf buffers.
 
-After the first placement, with the port registers moved to their pins,
-the ``clk`` flops are cut west to east into 11 slices of equal count, one
-chain each. Chain 11 holds the 252 ``reg_clk`` flops. In closure-2 chains 0
-to 9 hold 869 flops and chain 10 holds 860. Chains 1 and 2 lie in the raw
+After the first placement, with the port registers moved to their pins
+and, from release 1.3, the spares placed, the ``clk`` flops are cut west to
+east into 11 slices of equal count, one chain each. Chain 11 holds the 252
+``reg_clk`` flops (and the ``reg_clk`` spares). In closure-2 chains 0 to 9
+hold 869 flops and chain 10 holds 860; with the spares (run closure-4)
+they hold 878 and 876 in the 1.125 GHz grade and 879 and 870 in the
+1.25 GHz grade, and chain 11 holds 260. Chains 1 and 2 lie in the raw
 store, 4 and 5 in the first pass, 8 in the color-difference store, and 0
 (with the pixel input registers in the west strip), 3, 6, 7, 9 and 10 span
 a border. Chain 10 holds the RGB output registers, with 820 flops in the
@@ -266,6 +272,127 @@ a longer setup and clock-to-output than its typical view plus 10%, and the
 margin left for that difference is smaller in this grade. The chip must
 time the block with the memory vendor's SS views before it signs off the
 1.25 GHz grade.
+
+Spare cells
+-----------
+
+From release 1.3 both grades carry spare cells, so that a late fix can be
+made in the metal layers alone. They are added by a stage of the placement
+script (``flow/spares.tcl``) on the first placement, before the chains are
+cut, by a rule that names no cell of any planned change. The same rule
+serves both grades, and the counts below differ between them only because
+their first placements differ.
+
+Kinds and counts. A cluster holds the kinds that a fix of control logic
+is built from. Their counts follow the cell mix of the control logic in
+the synthesized netlist: the registers of frame control, the register
+block, the BIST controller and both reset synchronizers (the handshakes
+lie inside these units), the logic in front of them back to the next
+register or port, and the 1,312 test muxes. Each cell counts as the spare
+kind of its family, and a cell with a non-inverted output (AND, OR, AO, OA)
+counts an inverter as well, because a fix builds it from the inverting
+kind. ``make spare-mix`` prints the mix and stops if the flow's settings
+differ from the derived cluster. In the 1.125 GHz netlist it reads:
+
+============ ======= ===== ==================
+kind         counted share cells per cluster
+============ ======= ===== ==================
+inverter     3,177   46.2% 4 (INVx1 2, INVx4 2)
+AOI22, OAI22 2,004   29.1% 3 (AOI22 2, OAI22 1)
+scan flop    1,113   16.2% 2 (SDFHx1)
+NOR2           265    3.9% 1
+NAND2          192    2.8% 1
+AOI21, OAI21   102    1.5% 2 (one each)
+XOR2            22    0.3% 1
+buffer           3    0.0% 2 (BUFx2, BUFx4)
+============ ======= ===== ==================
+
+Every kind is present once, the inverter and the buffer in two drives, and
+the remaining cells of a 16-cell cluster go to the kinds by their share.
+One TIELOx1 per cluster holds every spare input low, the scan flops' D
+included, and the gate outputs stay open. The 1.25 GHz netlist gives the
+same cluster. A cluster fills about 8.2 um of row, 2.2 um2.
+
+Bound and pitch. Every register must have a spare of each kind within
+30 um (Manhattan). A fix then adds at most 60 um of wire to a path, about
+10 fF and 10 ps of wire delay at the platform's signal RC (32 ohm and
+0.17 fF per um), which a fix with a spare of drive 4 can carry without a
+repeater. Each region is cut into tiles whose width and height add up to
+at most twice the reach, so no point of a tile is farther than the reach
+from its centre. The reach is the bound less 4 um for the cluster's own
+extent and the legalizer's moves. In a channel the cluster may take any
+rows of the tile's middle half, so there the tile's width plus one and a
+half times its height stays within twice the reach.
+
+- The regions are found from the macros: the west strip, the band between
+  the raw store's macro rows, the raw store's channels in each macro row,
+  the first pass, the color-difference store's channels (up to the blocked
+  corridor) and the second pass.
+- A tile that holds 40 or more control flops at the first placement is
+  halved across its longer side. That puts the extra clusters over frame
+  control and the register block in the first pass.
+- A cluster whose part of a tile holds 8 or more ``reg_clk`` flops gets two
+  more scan flops on ``reg_clk``. Those lie at the register block.
+- In a channel the cluster takes the least filled rows of its tile's
+  middle half at the first placement, so it leaves the rows that a bank's
+  word needs.
+- Every cluster stays 2 um inside its region, which keeps it out of the
+  halos, off the test muxes beside the macro pins (within 3.8 um of a
+  macro) and clear of the port registers at the core edge.
+
+============================= ============= =============
+clusters (cells), closure-4   1.125 GHz     1.25 GHz
+============================= ============= =============
+west strip                    4 (68)        4 (68)
+band between raw macro rows   8 (136)       8 (136)
+raw store channels            8 (136)       9 (153)
+first pass                    14 (246)      16 (280)
+color-difference channels     13 (221)      12 (204)
+second pass                   6 (102)       6 (102)
+all                           53 (909)      55 (943)
+============================= ============= =============
+
+Count. The bound sets the number of clusters and the kinds set their size,
+so the count is what the two give: 909 and 943 spares, 1.8% of the
+placed cells of each grade (50,360 and 53,023 in run closure-4), about
+120 and 125 um2. That is within the customary 1 to 2%
+for a block whose control logic is a tenth of its cells. Fewer clusters
+would break the bound, and a smaller cluster would drop a kind or leave a
+single inverter. On the placed layouts of run closure-4 the farthest
+register lies 25.5 um from a spare of its kind, and the farthest
+``reg_clk`` register 27.1 um from a ``reg_clk`` spare flop (both in the
+1.25 GHz grade).
+
+Held in place. The spares are placed after the first placement, held
+fixed through the timing-driven placement, so that the logic flows
+around them, and legalized with the rest. Spare gates and tie cells are
+marked dont_touch, so the repair neither removes nor resizes them. A spare
+flop is not marked, because the tree builder stops on a marked sink. It is
+kept because the repair removes no register and every scan flop is a
+don't-use cell, so the repair has no cell to resize it to. The floorplan
+check counts every spare by kind and cell on the final layout.
+
+Cost. In run closure-4 the spares cost no timing at the binding corners:
+setup at SS is +42.4 and +26.7 ps (+40.2 and +27.1 ps in release 1.2) and
+hold at FF +8.8 and +8.2 ps (+7.6 and +8.8 ps), for the 1.125 GHz and
+1.25 GHz grades. The final utilization rose to 53.45% and 54.10%, under
+the check's 55%. The SLVT share rose to 8.5% and 18.2% (4.7% and 15.8%),
+not because of the spares, which are LVT, but because the repair, which
+sizes every cell together and swaps Vt both ways, took other choices on
+the changed placement; the leakage at TT rose by under 1%. No test mux
+lies within 4 um of a spare (cell origins), and the five muxes that moved
+most from their release 1.2 places (1.0 to 2.4 um) lie 8.7 um or more from
+the nearest spare. The farthest
+mux stands 5.2 um from its pin in the 1.25 GHz grade and 3.8 um in the
+1.125 GHz grade. The port registers are fixed while the spares are placed.
+
+Scan. A spare flop takes the clock net of its region (``clk``, or
+``reg_clk`` at the register block) before the tree is built, and
+``scan_en``, and the chains are cut with the spares among the other flops.
+In each grade the 11 ``clk`` chains then hold 870 to 879 flops and chain 11
+holds 260 ``reg_clk`` flops, 252 of the design and 8 spares. A spare flop
+that a fix uses is already scanned, and the chain keeps its length and
+inversion.
 
 What the chip must keep
 -----------------------

@@ -37,11 +37,12 @@ grade's folder and mixes none. In the 1.25 GHz grade ``rst_n`` should stay
 low for 26 ``clk`` cycles or more (Interface specification, section Resets). The file names inside the folders are the
 same, so the folder names the grade. The pin table below holds for both.
 
-The 1.125 GHz layout of release 1.2 is byte for byte that of release 1.1
-(run closure-2, a sign-off from a clean checkout), so figures marked
-closure-2 come from its layout, its sign-off report and the read-back of
-its views. The 1.25 GHz grade's figures are from run closure-3 and are
-given in the section The 1.25 GHz grade.
+Release 1.3 adds spare cells to both grades (section Spare cells), so
+every view of both grades is new from that release on. Figures marked
+closure-4 come from the release 1.3 layouts (run closure-4, a sign-off of
+both grades from a clean checkout), their sign-off reports and the
+read-back of their views. The 1.25 GHz grade's figures are given in the
+section The 1.25 GHz grade.
 
 Views
 -----
@@ -111,7 +112,7 @@ unmatched object and any missing arc.
   conditions must equal the netlist ports and the corner's libraries, and
   every port that the netlist times must have an arc of the same side.
 
-In closure-2 every session passes:
+In closure-4 every session passes for both grades:
 
 ============================ =====================================================
 session                      result
@@ -120,8 +121,13 @@ LEF and GDS                  163 LEF pins on their GDS shapes, outline 282.42 x
                              141.21 um, 161 of 161 signal pins as in the pin table
 func and mbist views         262 port arcs each, at SS and FF
 shift views                  304 port arcs each, at SS and FF
-netlist, every mode, corner  161 ports, no faults, 9,818 of 9,818 registers
-                             clocked (9,802 flops and 16 macros)
+netlist, every mode, corner  161 ports, no faults, 9,932 of 9,932 registers
+                             clocked in the 1.125 GHz grade (9,802 flops, 114
+                             spare flops and 16 macros), 9,936 of 9,936 in the
+                             1.25 GHz grade (118 spare flops)
+spare cell map               909 spares in 53 clusters (1.125 GHz) and 943 in 55
+                             (1.25 GHz) as in the netlist, every spare flop at
+                             its place in the scan order
 ============================ =====================================================
 
 Pins
@@ -177,16 +183,17 @@ per instance.
 
 The pixel and RGB budgets assume that both neighbors abut the block, with
 short wires between the port registers of adjacent blocks. The mean arrival
-of the block's clocks at its port registers in closure-2 is:
+of the block's clocks at its port registers in closure-4 (1.125 GHz grade)
+is:
 
 =========== ============= ============= =============
 clock       SS (ps)       TT (ps)       FF (ps)
 =========== ============= ============= =============
-``clk``     194.4         143.8         115.6
-``reg_clk`` 95.0          70.5          56.5
+``clk``     184.9         136.9         110.0
+``reg_clk`` 67.9          50.1          40.2
 =========== ============= ============= =============
 
-The port registers of ``clk`` lie within 7.3 ps of the mean at every corner,
+The port registers of ``clk`` lie within 3.6 ps of the mean at every corner,
 against the 44.45 ps allowed. The neighbors' port registers must be clocked
 near the same arrival, or the difference comes out of the 355 ps budgets.
 
@@ -194,7 +201,8 @@ The pixel input registers and the RGB output registers stand at the core
 edge beside their pins, one register per row, so the wire inside the block
 at either interface is a few microns.
 
-The port timing of the func views in closure-2 is below, in ps. For inputs
+The port timing of the func views in closure-4 (1.125 GHz grade) is below,
+in ps. For inputs
 the two figures of a corner are the largest setup and hold times at the pin
 against the edge at the clock pin, and for outputs the largest and smallest
 clock-to-output delay. The last two columns are the worst port slack
@@ -203,22 +211,22 @@ through the netlist, setup at SS and hold at FF. The mbist views are equal.
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     -12.7  92.2  -22.3 69.3  +321.2   +24.2
-``rgb_*``                                            ``clk``     299.0  268.2 169.8 156.1 +388.2   +38.1
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 27.8   26.4  8.0   25.5  +1,856.7 +10.5
-``reg_ack``, ``reg_rdata``                           ``reg_clk`` 229.5  196.1 126.4 110.2 +1,817.4 +52.1
-``reg_rst_n``                                        ``reg_clk`` -25.8  none  -19.6 none  +1,849.7 none
-``rst_n``                                            ``clk``     -111.0 none  -70.1 none  +627.4   none
-``scan_in[10:0]``                                    ``clk``     none   111.3 none  73.5  none     +20.1
-``scan_in[11]``                                      ``reg_clk`` none   41.3  none  28.6  none     +7.5
-``mbist_done``, ``mbist_fail``                       ``reg_clk`` 259.8  236.4 150.5 138.4 +1,285.7 +79.1
+``pix_*``                                            ``clk``     29.1   60.4  -2.4  53.1  +296.3   +30.6
+``rgb_*``                                            ``clk``     293.8  265.3 167.8 154.4 +376.9   +46.5
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 43.6   2.2   19.0  10.5  +1,863.8 +12.9
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 201.9  169.0 109.1 94.1  +1,823.5 +49.5
+``reg_rst_n``                                        ``reg_clk`` -1.7   none  -4.2  none  +1,875.0 none
+``rst_n``                                            ``clk``     -98.1  none  -62.4 none  +643.3   none
+``scan_in[10:0]``                                    ``clk``     none   90.5  none  63.7  none     +20.0
+``scan_in[11]``                                      ``reg_clk`` none   -4.6  none  -0.1  none     +23.5
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 239.9  217.4 132.1 125.2 +1,283.4 +79.0
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
 In func ``test_mode``, ``scan_en`` and ``scan_out`` are constant and have no
 arc. The scan inputs have hold arcs alone, because their setup is judged in
 shift, and the resets have setup arcs alone, from their ``set_max_delay``
 bound. The shift views add setup arcs on ``test_mode``, ``scan_en`` and the
-scan inputs, and clock-to-output arcs on the scan outputs (at most 390.4 ps
+scan inputs, and clock-to-output arcs on the scan outputs (at most 392.7 ps
 at SS).
 
 The 1.25 GHz grade
@@ -228,19 +236,20 @@ The 1.25 GHz grade has the same ports, pins, budgets outside the block and
 modes. With ``clk`` at 800 ps the time inside the block on the pixel and
 RGB ports is 418 ps (800 ps less the 355 ps budget and the 27 ps setup
 uncertainty), against 507 ps in the 1.125 GHz grade; the register, test
-and BIST figures are unchanged. Its figures below are from run closure-3
-and the read-back of its views.
+and BIST figures are unchanged. Its figures below are from run closure-4
+(release 1.3, with spare cells) and the read-back of its views.
 
 The mean arrival of the block's clocks at its port registers:
 
 =========== ============= ============= =============
 clock       SS (ps)       TT (ps)       FF (ps)
 =========== ============= ============= =============
-``clk``     184.1         136.1         109.9
-``reg_clk`` 67.9          50.0          40.1
+``clk``     186.1         137.8         111.1
+``reg_clk`` 65.5          48.7          39.3
 =========== ============= ============= =============
 
-The sign-off's port skew is 11.5 ps, against 40 ps allowed (5% of 800 ps).
+The port registers of ``clk`` lie within 5.2 ps of the mean at every corner,
+against the 40 ps allowed (5% of 800 ps).
 A chip that carries both grades must balance each grade's neighbors to its
 own arrival.
 
@@ -250,15 +259,15 @@ mbist views are equal):
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     7.6    79.2  -12.4 62.1  +225.0   +24.1
-``rgb_*``                                            ``clk``     287.2  262.6 164.2 152.4 +298.5   +42.1
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 42.2   2.3   18.3  10.4  +1,865.2 +12.9
-``reg_ack``, ``reg_rdata``                           ``reg_clk`` 202.6  170.5 110.0 94.6  +1,822.6 +50.1
-``reg_rst_n``                                        ``reg_clk`` -2.2   none  -4.7  none  +1,875.0 none
-``rst_n``                                            ``clk``     -103.5 none  -68.8 none  +552.3   none
-``scan_in[10:0]``                                    ``clk``     none   103.6 none  70.2  none     +15.8
-``scan_in[11]``                                      ``reg_clk`` none   16.1  none  11.2  none     +12.4
-``mbist_done``, ``mbist_fail``                       ``reg_clk`` 238.5  206.6 132.0 120.4 +1,285.0 +74.6
+``pix_*``                                            ``clk``     12.4   61.8  -8.7  52.6  +217.7   +34.6
+``rgb_*``                                            ``clk``     287.6  263.8 164.2 152.4 +300.6   +41.0
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 53.1   0.7   23.6  9.6   +1,857.7 +12.0
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 209.1  168.2 111.4 92.9  +1,812.6 +50.2
+``reg_rst_n``                                        ``reg_clk`` 0.1    none  -3.5  none  +1,879.8 none
+``rst_n``                                            ``clk``     -99.2  none  -64.5 none  +548.2   none
+``scan_in[10:0]``                                    ``clk``     none   94.5  none  64.1  none     +23.1
+``scan_in[11]``                                      ``reg_clk`` none   20.0  none  14.7  none     +7.5
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 237.7  212.9 130.0 123.2 +1,282.3 +79.0
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
 Block slack, in ps:
@@ -267,15 +276,15 @@ Block slack, in ps:
 mode   corner sign-off       sign-off      read-back      read-back
               setup          hold          setup          hold
 ====== ====== ============== ============= ============== =============
-func   SS     +27.1          +23.7         +24.1          +23.5
-func   FF     +319.7         +8.8          +317.8         +8.3
-mbist  SS     +27.1          +23.7         +24.1          +23.5
-mbist  FF     +319.7         +8.8          +317.8         +8.3
-shift  SS     +1,884.8       +23.7         +1,882.5       +23.5
-shift  FF     +2,112.9       +8.8          +2,113.6       +8.3
+func   SS     +26.7          +23.5         +24.0          +20.0
+func   FF     +315.7         +8.2          +312.6         +7.5
+mbist  SS     +26.7          +23.5         +24.0          +20.0
+mbist  FF     +315.7         +8.2          +312.6         +7.5
+shift  SS     +1,886.8       +23.5         +1,884.1       +20.0
+shift  FF     +2,082.0       +8.2          +2,082.9       +7.5
 ====== ====== ============== ============= ============== =============
 
-The scan outputs' clock-to-output in the shift views is at most 451.6 ps at
+The scan outputs' clock-to-output in the shift views is at most 542.4 ps at
 SS. The SRAM paths of this grade keep less margin for the SRAMs' own SS
 behavior than those of the 1.125 GHz grade (Floorplan note, section The
 1.25 GHz grade).
@@ -318,7 +327,7 @@ every arc would carry the driver's delay at the clock port (about 25 ps in
 ASAP7). The mbist constraints differ from func only inside the block, so the
 two modes have equal port figures.
 
-The block slack in closure-2 is below, in ps. The read-back uses the SPEF of
+The block slack in closure-4 (1.125 GHz grade) is below, in ps. The read-back uses the SPEF of
 the hand-off and sign-off its own extraction, which explains the few ps
 between them.
 
@@ -326,12 +335,12 @@ between them.
 mode   corner sign-off       sign-off      read-back      read-back
               setup          hold          setup          hold
 ====== ====== ============== ============= ============== =============
-func   SS     +40.2          +22.3         +36.0          +20.4
-func   FF     +407.9         +7.6          +405.7         +7.3
-mbist  SS     +40.2          +22.3         +36.0          +20.4
-mbist  FF     +407.9         +7.6          +405.7         +7.3
-shift  SS     +1,966.5       +22.3         +1,964.7       +20.4
-shift  FF     +2,176.5       +7.6          +2,175.3       +7.3
+func   SS     +42.4          +25.1         +36.0          +24.6
+func   FF     +389.4         +8.8          +387.0         +9.0
+mbist  SS     +42.4          +25.1         +36.0          +24.6
+mbist  FF     +389.4         +8.8          +387.0         +9.0
+shift  SS     +1,836.7       +25.1         +1,838.6       +24.6
+shift  FF     +2,104.6       +8.8          +2,108.1       +9.0
 ====== ====== ============== ============= ============== =============
 
 Shift constraints and the clock gates
@@ -372,21 +381,27 @@ Test pins
 - Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains do not mix
   clocks, so there are no lockup latches.
 - Every ASAP7 scan flop has only a QN output and inverts the chain, so a
-  chain of odd length delivers its bits complemented. In closure-2 chains 0
-  to 9 are odd and invert. ``scan_order.txt`` gives the complement at every
-  flop.
+  chain of odd length delivers its bits complemented. In run closure-4
+  chains 0 to 9 of the 1.25 GHz grade are odd and invert, and no chain of
+  the 1.125 GHz grade does. ``scan_order.txt`` gives the complement at
+  every flop.
+- The chains hold the spare flops of their clock (section Spare cells).
 - Each instance brings 12 chains, 36 in all. Chains of different instances
   should only be joined where they share a clock, or a lockup latch is
   needed.
 - The macros are not in the chains. They are tested by the BIST.
 
-===== =========== ================= ======== ==========================================
-chain clock       flops (closure-2) inverts  where the flops lie (Floorplan note)
-===== =========== ================= ======== ==========================================
-0-9   ``clk``     869 each          yes      raw store to second pass, west to east
-10    ``clk``     860               no       second pass (820) and cd store (40)
-11    ``reg_clk`` 252               no       register block
-===== =========== ================= ======== ==========================================
+===== =========== ================== ================== ======================================
+chain clock       flops, 1.125 GHz   flops, 1.25 GHz    where the flops lie (Floorplan note)
+===== =========== ================== ================== ======================================
+0-9   ``clk``     878 each, no       879 each, inverts  raw store to second pass, west to east
+10    ``clk``     876, no            870, no            mostly the second pass
+11    ``reg_clk`` 260, no            260, no            register block
+===== =========== ================== ================== ======================================
+
+The counts are those of run closure-4 and include the spare flops (106 and
+110 on ``clk``, 8 on ``reg_clk``); the design's own flops are 9,550 on
+``clk`` and 252 on ``reg_clk`` in both grades.
 
 A write of START to BIST_CONTROL runs March C- on all 16 macros at once.
 ``mbist_done`` and ``mbist_fail`` are the DONE and FAIL bits of BIST_STATUS,
@@ -497,16 +512,18 @@ Power and IR drop
 -----------------
 
 The block has one supply domain and no power switch. ``VDD`` and ``VSS`` are
-its M9 straps (Floorplan note, section Power grid). In closure-2 one
-instance draws 105.3 mW at TT in the sustained workload (315.8 mW for
-three), of which 76.7 mW is the macros'.
+its M9 straps (Floorplan note, section Power grid). In closure-4 one
+instance of the 1.125 GHz grade draws 105.3 mW at TT in the sustained
+workload (315.8 mW for three), of which 76.7 mW is the macros', and one of
+the 1.25 GHz grade 115.1 mW at 800 ps (82.1 mW the macros').
 
 The 2% static drop per rail covers the block and the chip together, because
-their drops add. The block's share is still to be agreed. In closure-2 the
-block alone uses 1.38% on VDD and 1.47% on VSS (10.3 mV of the 0.70 V of
-that analysis) with ideal supplies at its M9 pins. If the block keeps that
+their drops add. The block's share is still to be agreed. In closure-4 the
+1.125 GHz block alone uses 1.39% on VDD and 1.47% on VSS (10.3 mV of the
+0.70 V of that analysis) with ideal supplies at its M9 pins, and the
+1.25 GHz block 1.53% and 1.63% (11.4 mV). If the block keeps that
 share, the chip grid may drop 0.53% (3.7 mV) up to the M9 pins of each
-instance. A smaller block share would need a denser block grid and a new
+instance, or 0.37% (2.6 mV) for the 1.25 GHz grade. A smaller block share would need a denser block grid and a new
 layout.
 
 Estimates
@@ -529,7 +546,9 @@ What is not verified
   the constraints use only between the block's own registers.
 - The reference pins of the port delays in the SDC are chosen at SS.
 - The scan and MBIST maps are traced in the final database and were not
-  read back against the delivered netlist.
+  read back against the delivered netlist. The spare map is read back
+  against the netlist and against the scan order, which is itself traced
+  in the database.
 - The platform's extraction rules hold a single process model, so the SS and
   FF parasitics differ in name only.
 - ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'

@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the base for metal-only ECOs. Both grades carry spare cells,
+and both are signed off and released again. The RTL, the testbench, the
+outline, the pin plan and pin table, the regions, the port registers and
+both reset synchronizers at their pins, the collars' test muxes and every
+sign-off limit are those of release 1.2. The release commit and the run
+that signed off both grades are named in the README.
+
+What changed, and why:
+
+- Spare cells. A change after release 1.2 needed every mask again. A
+  stage of the placement script now places clusters of spare cells by a
+  rule that knows no planned change: 16 cells and a tie-low cell each,
+  with inverters and buffers in two drives, NAND2, NOR2, AOI21, OAI21,
+  AOI22, OAI22, XOR2 and two scan flops, as the control logic's cell mix
+  gives them, on tiles that keep every register within 30 um of each kind
+  and twice as dense over the control logic (Floorplan note, section
+  Spare cells). The 1.125 GHz grade has 909 spares in 53 clusters and the
+  1.25 GHz grade 943 in 55, each about 1.8% of the placed cells.
+- Spare flops are scanned. They take ``clk`` (and ``reg_clk`` at the
+  register block) and ``scan_en``, D tied low, and the chains are cut with
+  them, so the chains hold 9,802 flops of the design plus the grade's
+  spares, and a spare flop that an ECO uses is already in a chain (review
+  row R13).
+- The hand-off views gain a spare cell map (``spare_cells.txt``), read back
+  against the netlist and the scan order. The Integration notes (section
+  Spare cells) describe what an ECO team works from.
+- The floorplan check counts the spares by region and kind, checks their
+  ties, clocks and scan enable, and measures every register's distance to
+  a spare of each kind. ``make spare-mix`` holds the cluster to the mix of
+  the control logic.
+- Equivalence of the placed netlist with the synthesized one leaves the
+  registers free, because the spare flops have no partner.
+
+For the chip, every view of both grades is new: the layouts differ from
+release 1.2 from the placement on. The pins, the pin table, the LEF
+outline, the port budgets and the register map are unchanged, and so is
+the function. The Integration notes give the new chain lengths. A later
+metal-only ECO starts from this release's routed database, which make
+rebuilds from the release commit (review row R14).
+
 Release 1.2
 -----------
 
