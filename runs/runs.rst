@@ -198,3 +198,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck, each grade
      - 39,881 (die), 8,243 and 7,993 (cells)
      - closure-4
+   * - release-4
+     - cc6f42b
+     - release 1.3: clean checkout to GDS for both grades with spares, ``--release`` SIGNOFF PASS for each, own checks and read-back pass
+     - +26.7 (800 ps); +42.4 (889 ps)
+     - 0; 0
+     - +8.2; +8.8 (FF)
+     - 0; 0
+     - 0 router, 0 deck, each grade
+     - 39,881 (die), 8,243 and 7,993 (cells)
+     - release-4
