@@ -12,6 +12,25 @@ the registers, and the outcome wherever two requests can meet. The algorithm,
 frame timing and latency are in the specification (Demosaic engine
 specification).
 
+Revisions
+---------
+
+Two revisions of the block exist. They have the same pins, outline, register
+map and pixel function, and differ only in the core reset and the ID
+register. Revision 2 is made from revision 1 by a change in the metal layers
+alone (see the integration notes).
+
+=========== ============== ============ ================================================
+revision    release        ID           core reset
+=========== ============== ============ ================================================
+1           1.3 and before 0x444D5301   follows the ``rst_n`` synchronizer;
+                                        ``rst_n`` low for at least 24 ``clk`` cycles
+2           1.4 (ECO 1)    0x444D5302   held for 20 ``clk`` cycles after the
+                                        synchronizer; ``rst_n`` low for at least 8
+=========== ============== ============ ================================================
+
+Where this note names no revision, both behave alike.
+
 Ports
 -----
 
@@ -106,7 +125,8 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
 ======= ================ ====== ==========================================
 address name             access reset value
 ======= ================ ====== ==========================================
-0x00    ID               RO     0x444D5301
+0x00    ID               RO     0x444D5301 (revision 1)
+                                0x444D5302 (revision 2)
 0x01    CONTROL          RW     0x00000000
 0x02    WIDTH            RW     0x00000780 (1920)
 0x03    HEIGHT           RW     0x00000438 (1080)
@@ -212,7 +232,11 @@ write to BIST_CONTROL with START = 1         also: no status word has arrived si
 ============================================ ===============================================
 
 "The core is in reset" here means the register domain's synchronized copy of
-the core reset, which follows ``rst_n`` by up to four ``reg_clk`` cycles.
+the core's internal reset. In revision 1 it follows ``rst_n`` by up to four
+``reg_clk`` cycles. In revision 2 it is a copy of the held reset (see
+Resets), so it rises up to four ``reg_clk`` cycles after ``rst_n`` falls and
+falls up to 23 ``clk`` cycles plus three ``reg_clk`` cycles after ``rst_n``
+rises.
 
 Configuration
 -------------
@@ -300,6 +324,9 @@ crossing between domains is seen after at most three cycles of the receiving
 clock (``clk`` 0.889 ns, or 0.8 ns in the 1.25 GHz grade, ``reg_clk`` 4 ns),
 and one more cycle of the receiving logic acts on it.
 
+Revision 1
+^^^^^^^^^^
+
 ``rst_n`` must stay low for at least 24 ``clk`` cycles. Every core register
 clears on the first edge, but the reset must also clear the three handshakes
 from the register domain. During reset the core holds their acknowledges
@@ -327,6 +354,43 @@ check ``bench-grade``), whose resets last the minimum of 24 cycles unless a
 case sets another length, pass. A chip on that grade should hold ``rst_n``
 low for 26 cycles or more to keep the margin of two.
 
+Revision 2
+^^^^^^^^^^
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles, at either grade. A
+five-bit count beside the pin synchronizer holds the core's internal reset:
+the held reset rises one ``clk`` edge after the synchronized reset rises, and
+falls on the 20th ``clk`` edge after the synchronized reset falls. Every core
+register, the core's hold-off of the three handshakes and the register
+domain's view of the core reset take the held reset, never the synchronizer
+itself.
+
+The held reset must stay high for the same 18.7 ns (18.4 ns in the 1.25 GHz
+grade) as in the table above, which is 21 ``clk`` cycles at 889 ps and 23 at
+800 ps. For an ``rst_n`` pulse of P cycles and a hold of N cycles, the
+synchronizer's output is high for at least P - 1 cycles and the held reset,
+which starts one edge later, for at least P - 2 + N:
+
+=============================== ============ ============
+figure                          889 ps       800 ps
+=============================== ============ ============
+held reset needed, cycles       21           23
+shortest held reset, P=8, N=20  26           26
+margin, cycles                  5            3
+=============================== ============ ============
+
+A margin of two cycles at 800 ps needs N of at least 19; the count is 20.
+The count is a five-bit linear-feedback shift register (XNOR of bits 4 and
+1 into bit 0, cleared to zero), which needs a single XOR gate, so that it
+fits the spare cells beside the synchronizer. The held reset falls at the
+edge that finds the count in its 19th state after the clear, the first in
+which bits 4, 1 and 0 read 1, 0 and 0.
+The held reset falls 22 or 23 ``clk`` cycles after ``rst_n`` rises, and the
+register domain's view of it at most three ``reg_clk`` cycles after that. At
+26 cycles, the shortest held reset is also longer than two ``reg_clk``
+periods, so the register domain always sees the core reset. A longer
+``rst_n`` pulse only lengthens the held reset.
+
 ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. The internal
 register reset must last two edges: the first lowers the configuration
 request, and the second returns the holding register to the reset set, which
@@ -341,7 +405,9 @@ Core reset alone
 ``rst_n`` clears the pixel pipeline, the frame state, pending rows, a flush in
 progress, the BIST controller and the core side of every handshake. Output
 markers are low from the second ``clk`` edge after the internal reset rises
-until the first pixel of a new frame.
+until the first pixel of a new frame. In revision 2 the internal reset is the
+held reset, which rises one ``clk`` edge after the synchronizer, so the
+markers fall one cycle later than in revision 1.
 
 - The registers keep their values. The free-running handshake sends the
   holding register again, and CORE_CONFIG_VALID reads 0 until it arrives.
@@ -349,7 +415,13 @@ until the first pixel of a new frame.
   rises is always ignored, and one sampled 32 or more cycles after it is
   accepted, if it is valid. In between either outcome is possible, depending
   on the phase of ``reg_clk``. When ``reg_rst_n`` is also low, count from the
-  later of the two rising edges.
+  later of the two rising edges. These are revision 1's figures. In revision
+  2 the internal reset falls exactly 20 ``clk`` cycles later after the same
+  synchronizer, and every step from there to the capture (the register
+  domain's view of the reset, the configuration transfer, the capture at a
+  start of frame) is the same as in revision 1, so the bounds are 32 and 52
+  cycles after ``rst_n`` rises. When ``reg_rst_n`` is also low, they are the
+  later of those and 12 and 32 cycles after ``reg_rst_n`` rises.
 - A START or FLUSH that was sent and not yet acted on is withdrawn, and never
   acts after the reset. A run in progress stops. While the core is in reset,
   BUSY, DONE, FAIL, MACRO_FAIL, PENDING, FLUSHING and CORE_CONFIG_VALID read
@@ -357,8 +429,10 @@ until the first pixel of a new frame.
 - Framing flags already in STATUS stay set. A framing event sampled fewer
   than 16 ``reg_clk`` cycles (72 ``clk`` cycles at 889 ps, 80 at 800 ps)
   before ``rst_n`` falls may be lost, because the reset clears the word
-  that the core is gathering and the status transfer in flight. An event sampled earlier is always in
-  STATUS.
+  that the core is gathering and the status transfer in flight. So may an
+  event sampled after ``rst_n`` falls and before the internal reset rises,
+  2 or 3 ``clk`` cycles later in revision 1 and 3 or 4 in revision 2. An
+  event sampled earlier is always in STATUS.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -412,6 +486,14 @@ START during a run                              the run restarts; only the new o
                                                 reported
 START or FLUSH in flight at a core reset        withdrawn, with the same outcome in every
                                                 cycle of the transfer
+START, FLUSH or COMMIT written after ``rst_n``  revision 2: a FLUSH is held back until the
+rises and before the core leaves reset          register domain sees the held reset end,
+                                                then performed, and finds no rows pending.
+                                                A START is held back until then and until
+                                                the first status word after it, then
+                                                performed. A COMMIT is performed at once,
+                                                and the core captures the set after its
+                                                reset. Revision 1 has no held reset
 W1C write meeting a new event on that flag      the flag stays set
 status word meeting a START                     the START wins: BUSY 1, DONE and fail bits 0
 store read against a pending write-back         the color-difference store never lets a
