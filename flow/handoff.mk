@@ -4,6 +4,15 @@
 
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl rtl/reg_block.sv $(SDC_FILES)
+
+# An ECO level names its spare-use log here. The spare cell map then marks
+# the spares in use, and the read-back holds them to the log. The log must be
+# set before this file is read, because it joins the inputs here.
+SPARE_USE_LOG ?=
+ifneq ($(SPARE_USE_LOG),)
+HANDOFF_INPUTS += $(SPARE_USE_LOG)
+endif
+
 HANDOFF_MODES  := func mbist shift
 
 HANDOFF_COMMON := $(addprefix $(HANDOFF_DIR)/,demosaic.lef demosaic.v demosaic_pg.v \
@@ -22,7 +31,7 @@ $(HANDOFF_DIR)/inputs.sha: $(FLOW_DIR)/final.def FORCE
 
 # VIEWS
 $(HANDOFF_COMMON) $(HANDOFF_SLOW) &: $(HANDOFF_DIR)/inputs.sha
-	BUILD_DIR=$(BUILD) HANDOFF_CORNER=slow $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
+	$(if $(SPARE_USE_LOG),SPARE_USE=$(SPARE_USE_LOG) )BUILD_DIR=$(BUILD) HANDOFF_CORNER=slow $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
 
 $(HANDOFF_FAST) &: $(HANDOFF_DIR)/inputs.sha
 	BUILD_DIR=$(BUILD) HANDOFF_CORNER=fast $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
@@ -61,10 +70,11 @@ $(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demos
 	  --netlist $(READBACK_FROM)/demosaic.v --pin-table $(PIN_TABLE) --report $@ > $(READBACK_DIR)/layout.log 2>&1 \
 	  || { rm -f $@; tail -20 $(READBACK_DIR)/layout.log; exit 1; }
 
-$(READBACK_DIR)/spares.txt: $(READBACK_FROM)/spare_cells.txt $(READBACK_FROM)/demosaic.v $(READBACK_FROM)/scan_order.txt scripts/readback_spares.py
+$(READBACK_DIR)/spares.txt: $(READBACK_FROM)/spare_cells.txt $(READBACK_FROM)/demosaic.v $(READBACK_FROM)/scan_order.txt scripts/readback_spares.py \
+  $(SPARE_USE_LOG)
 	@mkdir -p $(@D)
 	python3 scripts/readback_spares.py --map $(READBACK_FROM)/spare_cells.txt --netlist $(READBACK_FROM)/demosaic.v \
-	  --order $(READBACK_FROM)/scan_order.txt --report $@ > $(READBACK_DIR)/spares.log 2>&1 \
+	  --order $(READBACK_FROM)/scan_order.txt --report $@$(if $(SPARE_USE_LOG), --used-spares $(SPARE_USE_LOG)) > $(READBACK_DIR)/spares.log 2>&1 \
 	  || { rm -f $@; tail -20 $(READBACK_DIR)/spares.log; exit 1; }
 
 # Each report is removed when its session finds a fault, so that make runs

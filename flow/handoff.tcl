@@ -329,7 +329,45 @@ set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Spares in use
+# SPARE_USE can name the ECO stage's log of the spares that it took (name,
+# cluster, kind, cell, use). Those spares are held to the log instead of the
+# tie net, and the map gets their use as a last column.
+set spare_use [dict create]
+set spare_use_file [expr {[info exists ::env(SPARE_USE)] ? $::env(SPARE_USE) : ""}]
+if {$spare_use_file ne ""} {
+  set log [open $spare_use_file]
+  set lines [split [read $log] \n]
+  close $log
+  set header {}
+  set line_number 0
+  foreach line $lines {
+    incr line_number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string match #* [lindex $words 0]]} continue
+    if {![llength $header]} {
+      set header $words
+      if {$header ne {name cluster kind cell use}} {
+        error "$spare_use_file line $line_number: header '$header', not 'name cluster kind cell use'"
+      }
+      continue
+    }
+    if {[llength $words] != 5} {
+      error "$spare_use_file line $line_number: [llength $words] columns, not 5"
+    }
+    set name [lindex $words 0]
+    if {[dict exists $spare_use $name]} {
+      error "$spare_use_file line $line_number: $name listed twice"
+    }
+    dict set spare_use $name [lrange $words 1 end]
+  }
+  if {![llength $header]} {
+    error "$spare_use_file has no header line"
+  }
+}
+
 set spare_rows {}
+set spare_found {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   if {![string match spare_* $name]} continue
@@ -346,9 +384,21 @@ foreach inst [$block getInsts] {
   if {$master ne [dict get $spare_cell_of $kind]} {
     error "spare $name: cell $master, but kind $kind is [dict get $spare_cell_of $kind]"
   }
+  lappend spare_found $name
+  set use -
+  if {[dict exists $spare_use $name]} {
+    lassign [dict get $spare_use $name] listed_cluster listed_kind listed_cell use
+    if {$kind eq "tie_lo"} {
+      error "spare $name: listed in $spare_use_file, but a tie cell is not a spare to use"
+    }
+    if {[list $listed_cluster $listed_kind $listed_cell] ne [list c$cluster $kind $master]} {
+      error "spare $name: listed in $spare_use_file as $listed_cluster $listed_kind $listed_cell, but is c$cluster $kind $master"
+    }
+  }
 
-  # The tie cell's output and every other spare's inputs, less a flop's
-  # clock and scan pins, must be on the net that the tie cell drives.
+  # The tie cell's output and every other free spare's inputs, less a flop's
+  # clock and scan pins, must be on the net that the tie cell drives. The
+  # read-back holds a spare in use to its new connections.
   set tie [$block findInst spare_c${cluster}_tie_lo]
   set tie_output [expr {$tie eq "NULL" ? "NULL" : [output_of $tie]}]
   if {$tie_output eq "NULL" || [$tie_output getNet] eq "NULL"} {
@@ -369,7 +419,7 @@ foreach inst [$block getInsts] {
     }
   }
   set others [lsearch -all -inline -not $tied *=$tie_net]
-  if {![llength $tied] || [llength $others]} {
+  if {$use eq "-" && (![llength $tied] || [llength $others])} {
     error "spare $name: [join $others {, }] not on the tie net $tie_net"
   }
 
@@ -393,10 +443,15 @@ foreach inst [$block getInsts] {
   set orient [dict get $def_orient [$inst getOrient]]
   set line [format "%-20s %-7s %-8s %-19s %-7s %-5s %8s %9.3f %9.3f %-6s %s" \
     $name c$cluster $kind $master $clock $chain $position $x $y $orient $tie_net]
-  lappend spare_rows [list [scan $cluster %d] [lsearch $spare_kinds $kind] [scan $number %d] $kind $line]
+  lappend spare_rows [list [scan $cluster %d] [lsearch $spare_kinds $kind] [scan $number %d] $kind $line $use]
 }
 if {![llength $spare_rows]} {
   error "no spare cells in the layout"
+}
+foreach name [dict keys $spare_use] {
+  if {$name ni $spare_found} {
+    error "$name is listed in $spare_use_file but is no spare of the layout"
+  }
 }
 
 # Cluster by cluster, each in the order of the settings.
@@ -404,15 +459,35 @@ set spare_rows [lsort -integer -index 2 $spare_rows]
 set spare_rows [lsort -integer -index 1 $spare_rows]
 set spare_rows [lsort -integer -index 0 $spare_rows]
 set map [open $handoff_dir/spare_cells.txt w]
-puts $map [format "%-20s %-7s %-8s %-19s %-7s %-5s %8s %9s %9s %-6s %s" \
+set header [format "%-20s %-7s %-8s %-19s %-7s %-5s %8s %9s %9s %-6s %s" \
   name cluster kind cell clock chain position x y orient tie_net]
 set spare_count [dict create]
-foreach row $spare_rows {
-  puts $map [lindex $row 4]
-  dict incr spare_count [lindex $row 3]
+set use_count [dict create]
+if {$spare_use_file eq ""} {
+  puts $map $header
+  foreach row $spare_rows {
+    puts $map [lindex $row 4]
+    dict incr spare_count [lindex $row 3]
+  }
+} else {
+  set width [string length $header]
+  foreach row $spare_rows {
+    set width [expr {max($width, [string length [lindex $row 4]])}]
+  }
+  puts $map [format "%-*s %s" $width $header use]
+  foreach row $spare_rows {
+    puts $map [format "%-*s %s" $width [lindex $row 4] [lindex $row 5]]
+    dict incr spare_count [lindex $row 3]
+    if {[lindex $row 5] ne "-"} {
+      dict incr use_count [lindex $row 3]
+    }
+  }
 }
 close $map
 puts "spare cell map: [llength $spare_rows] cells, by kind $spare_count"
+if {$spare_use_file ne ""} {
+  puts "spare cell map: [dict size $spare_use] in use from $spare_use_file, by kind $use_count"
+}
 
 # MBIST STATUS MAP
 # Each bit of reg_rdata is followed back, one register stage at a time, until

@@ -214,11 +214,42 @@ def layer_number(name):
     return int(re.sub(r"\D", "", name))
 
 
+# SPARE USE LOG
+# The ECO stage lists the spares that it took, one a line, under a header.
+SPARE_USE_COLUMNS = ["name", "cluster", "kind", "cell", "use"]
+
+
+def read_spare_use(path):
+    rows = {}
+    problems = []
+    header = None
+    for number, line in enumerate(open(path), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if header is None:
+            header = words
+            if header != SPARE_USE_COLUMNS:
+                problems.append("%s line %d: header %s, expected %s" % (path, number, " ".join(words), " ".join(SPARE_USE_COLUMNS)))
+            continue
+        if len(words) != len(SPARE_USE_COLUMNS):
+            problems.append("%s line %d: %d columns, expected %d" % (path, number, len(words), len(SPARE_USE_COLUMNS)))
+            continue
+        row = dict(zip(SPARE_USE_COLUMNS, words))
+        if row["name"] in rows:
+            problems.append("%s line %d: %s listed twice" % (path, number, row["name"]))
+        rows[row["name"]] = row
+    if header is None:
+        problems.append("%s has no header line" % path)
+    return rows, problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pin-table")
+    parser.add_argument("--used-spares")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -530,6 +561,27 @@ def main():
         return "%d clusters, %d cells (%s)" % (len(groups), sum(total.values()), ", ".join("%s %d" % (kind, total[kind]) for kind in order))
 
     figures.append("spares: %s" % counts(clusters))
+
+    # Spares in use
+    used = {}
+    if args.used_spares:
+        listed, problems = read_spare_use(args.used_spares)
+        for problem in problems:
+            checker.check(False, problem)
+        kind_of = {name: kind for members in clusters.values() for kind, names in members.items() for name in names}
+        for name, row in sorted(listed.items()):
+            kind = kind_of.get(name)
+            if not checker.check(kind is not None and kind != "tie", "%s of %s is no spare of the layout" % (name, args.used_spares)):
+                continue
+            found = (name[len("spare_"):].split("_")[0], kind, design["components"][name]["master"])
+            checker.check(found == (row["cluster"], row["kind"], row["cell"]), "%s is listed as %s %s %s, the layout has %s" % (
+                name, row["cluster"], row["kind"], row["cell"], " ".join(found)))
+            used[name] = row
+        spare_kinds = order[:-1]
+        in_use = {kind: sum(kind_of[name] == kind for name in used) for kind in spare_kinds}
+        free = {kind: sum(len(members.get(kind, [])) for members in clusters.values()) - in_use[kind] for kind in spare_kinds}
+        figures.append("spares in use: %d (%s)" % (sum(in_use.values()), ", ".join("%s %d" % (kind, in_use[kind]) for kind in spare_kinds)))
+        figures.append("spares free: %d (%s)" % (sum(free.values()), ", ".join("%s %d" % (kind, free[kind]) for kind in spare_kinds)))
     for region in SPARE_REGIONS:
         checker.check(by_region[region], "region %s holds no spares" % region)
         figures.append("spares in %s: %s" % (region, counts(by_region[region])))
@@ -545,11 +597,18 @@ def main():
                 continue
             for name in names:
                 master = design["components"][name]["master"]
+                if name in used:
+                    tied = {"D"} if kind.endswith("flop") else cells[master]["inputs"] - SUPPLY_PINS
+                    connected = [pin for pin in tied if net_of_pin.get((name, pin)) not in (None, tie_net)]
+                    checker.check(connected, "%s is listed as used but not connected (%s on %s)" % (name, " ".join(sorted(tied)), tie_net))
                 if kind.endswith("flop"):
                     clock = "reg_clk" if kind == "reg_flop" else "clk"
-                    checker.check(net_of_pin.get((name, "D")) == tie_net, "%s/D is not on %s" % (name, tie_net))
+                    if name not in used:
+                        checker.check(net_of_pin.get((name, "D")) == tie_net, "%s/D is not on %s" % (name, tie_net))
                     checker.check(source_port(net_of_pin.get((name, "SE"))) == "scan_en", "%s/SE is not driven from scan_en" % name)
                     checker.check(source_port(net_of_pin.get((name, "CLK"))) == clock, "%s/CLK is not driven from %s" % (name, clock))
+                    continue
+                if name in used:
                     continue
                 loose = sorted(pin for pin in cells[master]["inputs"] - SUPPLY_PINS if net_of_pin.get((name, pin)) != tie_net)
                 checker.check(not loose, "%s/%s not on %s" % (name, " ".join(loose), tie_net))
@@ -558,7 +617,9 @@ def main():
 
     # Distance to the nearest spare of each kind
     # Cell centres, Manhattan distance, with every flop that is not a spare as
-    # a register and the spare flops of its own clock.
+    # a register and the spare flops of its own clock. At an ECO level the
+    # distance is to the free spares and is only reported, because the bound
+    # was met by spares that are no longer free.
     bound = float(settings["SPARE_BOUND"])
     registers = {"clk": [], "reg_clk": []}
     for name in sorted(scan_flops & placed):
@@ -571,8 +632,16 @@ def main():
     for kind in order[:-1]:
         clock = "reg_clk" if kind == "reg_flop" else "clk"
         points = registers[clock] if kind.endswith("flop") else registers["clk"] + registers["reg_clk"]
-        targets = [centre(name) for members in clusters.values() for name in members.get(kind, [])]
+        targets = [centre(name) for members in clusters.values() for name in members.get(kind, []) if name not in used]
         label = "farthest %s register from a spare %s" % (clock, kind) if kind.endswith("flop") else "farthest register from a spare %s" % kind
+        if args.used_spares:
+            label = label.replace("from a spare", "from a free spare")
+            if points and not targets:
+                figures.append("%s: no free spare left, bound %g um not judged at an ECO level" % (label, bound))
+            elif points:
+                distance, name = farthest_from_nearest(points, targets, SPARE_GRID * units)
+                figures.append("%s: %.1f um (%s), bound %g um not judged at an ECO level" % (label, distance / units, name, bound))
+            continue
         if not points or not checker.check(targets, "no spare %s for %d registers" % (kind, len(points))):
             continue
         distance, name = farthest_from_nearest(points, targets, SPARE_GRID * units)

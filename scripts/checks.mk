@@ -45,31 +45,34 @@ scan-sim: $(CHECKS_DIR)/cells.v $(SCAN_NETLIST) $(SCAN_REPORT)
 	  status=$$?; grep -h 'scan_shift_sim:' $(CHECKS_DIR)/scan/sim.log; exit $$status
 
 # POWER-UP RESET
-# RESET_RTL can name another set of RTL files.
-RESET_RTL ?= $(RTL_FILES)
+# RESET_RTL can name another set of RTL files. RESET_SIM_ARGS is added to the
+# simulator command, for example to set CORE_RESET_CYCLES with SIM_PARAM.
+RESET_RTL      ?= $(RTL_FILES)
+RESET_SIM_ARGS ?=
 
 reset-sim: $(RESET_RTL) scripts/reset_x_sim.sv
 	@mkdir -p $(CHECKS_DIR)/reset
 	@printf '%s\n' $(MACRO_MODELS) $(RTL_CELL_MODELS) $(RESET_RTL) scripts/reset_x_sim.sv > $(CHECKS_DIR)/reset/files.f
-	$(call SIM_RUN,$(CHECKS_DIR)/reset/files.f,reset_x_sim) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
+	$(call SIM_RUN,$(CHECKS_DIR)/reset/files.f,reset_x_sim)$(if $(RESET_SIM_ARGS), $(RESET_SIM_ARGS)) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
 	  status=$$?; grep -h 'reset_x_sim:' $(CHECKS_DIR)/reset/sim.log; exit $$status
 
 # BENCH AT THE GRADE'S PERIOD
 # The sign-off runs the bench at the design description's clk period. A grade
 # with another period runs every bench run again at its own, because the
 # handshakes between clk and reg_clk then meet at another ratio. BENCH_RTL can
-# name another set of RTL files.
+# name another set of RTL files; an ECO level takes its patched bench and
+# description (DESIGN_JSON, BENCH_TB).
 BENCH_RTL       ?= $(RTL_FILES)
 BENCH_GRADE_DIR := $(CHECKS_DIR)/bench_grade
 
 bench-grade:
 	@mkdir -p $(BENCH_GRADE_DIR)
-	@read -r period relation < <(python3 scripts/grade_period.py signoff/$(GRADE).limits.toml design.json) || exit 1; \
+	@read -r period relation < <(python3 scripts/grade_period.py signoff/$(GRADE).limits.toml $(DESIGN_JSON)) || exit 1; \
 	if [ "$$relation" = same ]; then \
 	  echo "bench-grade: clk at $$period ns is the design description's period, at which the sign-off runs the bench; nothing to add"; exit 0; \
 	fi; \
-	printf '%s\n' $(wildcard tb/models/*.sv) $(BENCH_RTL) tb/demosaic_tb.sv > $(BENCH_GRADE_DIR)/files.f; \
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_GRADE_DIR)/plusargs.txt || exit 1; \
+	printf '%s\n' $(wildcard tb/models/*.sv) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_GRADE_DIR)/files.f; \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_GRADE_DIR)/plusargs.txt || exit 1; \
 	status=0; runs=0; \
 	while read -r args; do \
 	  runs=$$((runs + 1)); \

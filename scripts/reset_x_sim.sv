@@ -1,13 +1,14 @@
 // Four-state power-up reset of the top, with every control output checked for X and Z.
 `timescale 1ps/1ps
 
-module reset_x_sim;
+module reset_x_sim #(
+  parameter int CORE_RESET_CYCLES = 24     // shortest rst_n
+);
 
   localparam int CLK_HIGH = 444;
   localparam int CLK_LOW = 445;
   localparam int REG_CLK_HALF = 2000;
   localparam int REG_CLK_START = 1300;     // keeps the two clocks' edges apart
-  localparam int CORE_RESET_CYCLES = 24;   // shortest rst_n
   localparam int REG_RESET_CYCLES = 4;     // shortest reg_rst_n
 
   // Edges after a pin falls from which each output must be known.

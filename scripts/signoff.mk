@@ -14,8 +14,9 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # FLOORPLAN
-check-floorplan-final: $(FLOW_DIR)/final.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)
+# At an ECO level the spares in use are held to the spare-use log.
+check-floorplan-final: $(FLOW_DIR)/final.def $(SPARE_USE_LOG)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)$(if $(SPARE_USE_LOG), --used-spares $(SPARE_USE_LOG))
 
 # MEMORY TEST PATHS
 # MBIST_NETLIST and MBIST_DEF can name the placed layout instead. With an

@@ -3,10 +3,13 @@ import re
 import struct
 import zlib
 
+from check_floorplan import read_spare_use
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--used")
 options = parser.parse_args()
 
 # LAYOUT
@@ -44,9 +47,21 @@ for name, master, x, y in cells:
 for name, master, x, y in cells:
     if master.startswith("SDF") and not name.startswith("spare_"):
         paint(int(x), int(y), 1, (40, 90, 160))
+used = {}
+if options.used:
+    used, problems = read_spare_use(options.used)
+    spares = {name for name, _, _, _ in cells if name.startswith("spare_")}
+    problems += ["%s of %s is no spare of the layout" % (name, options.used) for name in sorted(set(used) - spares)]
+    if problems:
+        raise SystemExit("\n".join(problems))
 for name, master, x, y in cells:
-    if name.startswith("spare_"):
+    if name.startswith("spare_") and name not in used:
         paint(int(x), int(y), 3, (255, 200, 0) if "flop" in name else (230, 40, 40))
+# Spares in use are drawn last and larger, so that a free neighbour does not
+# hide them.
+for name, master, x, y in cells:
+    if name in used:
+        paint(int(x), int(y), 5, (40, 200, 60))
 
 # PNG
 rows = b"".join(b"\x00" + bytes(row) for row in image)
@@ -62,3 +77,5 @@ with open(options.out, "wb") as out:
     out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     out.write(chunk(b"IEND", b""))
 print("%s: %d spares of %d cells drawn" % (options.out, sum(name.startswith("spare_") for name, _, _, _ in cells), len(cells)))
+if options.used:
+    print("legend: macros grey, flops blue, free spare gates red, free spare flops yellow, %d spares in use green" % len(used))
