@@ -9,15 +9,23 @@ THREADS ?= 4
 # the pin plan are the same for every grade. The 1.125 GHz grade's mode
 # constraints stay in constraints/, where the design description names them;
 # those of another grade lie in constraints/GRADE.
-GRADES  := demosaic demosaic_1250
-GRADE   ?= demosaic
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE is '$(GRADE)', not one of $(GRADES))
+#
+# Each grade also has a revision made by a metal-only ECO on its routed
+# database, signed off as a level of its own (GRADE_eco1, see eco/). Such a
+# level takes its base grade's constraints and its base's layout.
+GRADES     := demosaic demosaic_1250
+ECO_LEVELS := $(addsuffix _eco1,$(GRADES))
+LEVELS     := $(GRADES) $(ECO_LEVELS)
+GRADE      ?= demosaic
+ifeq ($(filter $(GRADE),$(LEVELS)),)
+$(error GRADE is '$(GRADE)', not one of $(LEVELS))
 endif
 export GRADE
+BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
+ECO        := $(if $(filter $(GRADE),$(ECO_LEVELS)),eco1)
 BUILD   ?= build/$(GRADE)
 CONFIG  := signoff/$(GRADE).toml
-SDC_DIR := $(if $(filter demosaic,$(GRADE)),constraints,constraints/$(GRADE))
+SDC_DIR := $(if $(filter demosaic,$(BASE_GRADE)),constraints,constraints/$(BASE_GRADE))
 export SDC_DIR
 SDC_FILES := constraints/demosaic.sdc $(wildcard $(SDC_DIR)/*.sdc)
 
@@ -29,8 +37,10 @@ export PIN_TABLE
 
 # TOOL COMMANDS AND FLOW STAGES
 include tools/tools.mk
+include eco/sources.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/signoff.mk
@@ -47,6 +57,12 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
+# The patched bench of an ECO level on its patched RTL, at the description's
+# period; bench-grade repeats it at another grade's.
+.PHONY: eco-bench
+eco-bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
 early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
@@ -58,20 +74,41 @@ check-floorplan: $(BUILD)/flow/place.def
 # The test command. The bench, the lock comparison (inside the bench run) and
 # the 1.125 GHz grade's checks come first; then the 1.25 GHz grade is
 # synthesized, placed and checked the same way, and its bench runs are
-# repeated at its own clk period.
+# repeated at its own clk period. Last, the patched bench of revision 2 runs
+# on its patched RTL at 889 ps and at 800 ps.
 ci: model-test bench bench-d4 ci-grade
 	$(MAKE) --no-print-directory ci-grade GRADE=demosaic_1250
+	$(MAKE) --no-print-directory eco-bench GRADE=demosaic_eco1
+	$(MAKE) --no-print-directory bench-grade GRADE=demosaic_1250_eco1
 
 .PHONY: ci-grade
 ci-grade: place equiv early check-floorplan spare-mix bench-grade
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
 
-# The whole sign-off, then the project's own checks, which run even when
-# the sign-off fails so that every miss is seen in one pass.
-# SIGNOFF_ARGS adds options, such as --record or --release.
+# The whole sign-off of every level, then the project's own checks, which run
+# even when the sign-off fails so that every miss is seen in one pass. The
+# layouts are built first, the bases before their ECO levels, and the levels
+# are then signed off two at a time. LEVELS can name fewer, and SIGNOFF_ARGS
+# adds options, such as --record or --release.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 2
 
-signoff: gds handoff
+.PHONY: layouts signoff-level
+layouts:
+	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(sort $(filter $(GRADES),$(LEVELS) $(patsubst %_eco1,%,$(LEVELS)))))
+	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(filter $(ECO_LEVELS),$(LEVELS)))
+
+layout-%:
+	$(MAKE) --no-print-directory GRADE=$* gds $(if $(filter $*,$(ECO_LEVELS)),BASE_BUILT=1,BACKEND_CPUS=$(if $(filter demosaic,$*),7-14,0-6))
+
+signoff: layouts
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(LEVELS))
+
+signoff-%:
+	$(MAKE) --no-print-directory GRADE=$* BASE_BUILT=1 signoff-level > build/signoff-$*.log 2>&1; \
+	  status=$$?; grep -h -e '^SIGNOFF' -e 'own checks' build/signoff-$*.log; exit $$status
+
+signoff-level: gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(GRADE) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

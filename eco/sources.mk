@@ -1,0 +1,26 @@
+# SOURCES OF AN ECO LEVEL
+# The revision's RTL and bench are the base's with the patches of eco/ECO
+# applied, in a copy in the build folder that every level of the revision
+# shares. A patch that does not apply stops make.
+ECO_PATCHES = $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch)
+ECO_SRC     = build/$(ECO)/src
+ECO_BASE    = $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json
+
+ifneq ($(ECO),)
+build/$(ECO)/src.mk: $(ECO_PATCHES) $(ECO_BASE) eco/apply.py
+	@mkdir -p $(@D)
+	python3 eco/apply.py --patches $(ECO_PATCHES) --out $(ECO_SRC) --prefix $(ECO_SRC) --makefile $@.new
+	@mv $@.new $@
+
+-include build/$(ECO)/src.mk
+
+RTL_FILES   := $(ECO_RTL_FILES)
+DESIGN_JSON := $(ECO_SRC)/design.json
+BENCH_TB    := $(ECO_SRC)/tb/demosaic_tb.sv
+endif
+DESIGN_JSON ?= design.json
+BENCH_TB    ?= tb/demosaic_tb.sv
+
+.PHONY: eco-src
+eco-src:
+	$(MAKE) --no-print-directory GRADE=demosaic_eco1 build/eco1/src.mk
