@@ -23,6 +23,8 @@ final-picture: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: private THREADS_LAYOUT = $(BACKEND_THREADS)
 
 # CONTENT STAMPS
+# An ECO level takes its finished layout from flow/eco.mk instead.
+ifeq ($(ECO),)
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.def FORCE
 	$(call write_stamp,$(CTS_INPUTS),)
 
@@ -44,6 +46,7 @@ $(FLOW_DIR)/route.def $(FLOW_DIR)/route.odb &: $(FLOW_DIR)/route.sha
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.sha
 	BUILD_DIR=$(BUILD) taskset -c $(BACKEND_CPUS) $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
 	@head -3 $(FLOW_DIR)/final.txt
+endif
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(BACKEND_PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
