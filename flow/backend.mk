@@ -63,9 +63,10 @@ $(FLOW_DIR)/macro_paths_%.txt: $(FLOW_DIR)/final.odb flow/macro_paths.tcl $(BUIL
 	MODE=$* BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/macro_paths.tcl > $(FLOW_DIR)/macro_paths_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/macro_paths_$*.log; exit 1; }
 
 # A map of the spares on the finished layout: macros grey, flops blue, spare
-# gates red and spare flops yellow.
+# gates red and spare flops yellow, and at an ECO level the spares in use
+# green.
 .PHONY: spare-picture
 spare-picture: $(FLOW_DIR)/spares.png
 
-$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $< --out $@
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def scripts/spare_picture.py $(SPARE_USE_LOG)
+	python3 scripts/spare_picture.py --def $< --out $@ $(if $(SPARE_USE_LOG),--used $(SPARE_USE_LOG))

@@ -2,7 +2,8 @@
 `timescale 1ps/1ps
 
 module reset_x_sim #(
-  parameter int CORE_RESET_CYCLES = 24     // shortest rst_n
+  parameter int CORE_RESET_CYCLES = 24,    // shortest rst_n
+  parameter logic [31:0] ID_VALUE = 32'h444D5301
 );
 
   localparam int CLK_HIGH = 444;
@@ -137,7 +138,7 @@ module reset_x_sim #(
     reg_addr <= 8'h00;
     reg_req <= 1'b1;
     @(posedge reg_clk iff reg_ack === 1'b1);
-    if (reg_rdata !== 32'h444D5301) begin
+    if (reg_rdata !== ID_VALUE) begin
       faults++;
       $display("reset_x_sim: ID reads %h", reg_rdata);
     end
