@@ -8,9 +8,11 @@ requirements, a third (S5 to S11) from a reading of the signed-off
 design, its documents and its run records, a fourth (S12 and S13) from
 a reading of the hand-off of release 1.0 from the chip's side, a fifth
 (S14 and S15) from a reading of release 1.1 and the request for a faster
-speed grade, and a sixth (R12 to R14) from a review of the planned spare-cell
+speed grade, a sixth (R12 to R14) from a review of the planned spare-cell
 base and the first ECO, against the requirements, the plan and the built
-design. Each row gives the failing case, its severity, the fix now in
+design, rows R15 and R16 with the plan of the first ECO, and a seventh (R17
+to R22) from a review of that change against the Interface specification
+before its patch was written, by a reviewer with no part in it. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -289,13 +291,15 @@ their plusargs (``test=NAME``).
        runs March C- for about 2,613 cycles while BIST_STATUS reads 0, and
        the first frame after reset is lost without a flag.
      - high
-     - Open, for the first ECO on the spare base: a counter beside the
-       ``rst_n`` synchronizer holds the core's internal reset long enough at
-       either grade. Until then the specification's reset minimum of 24
-       ``clk`` cycles stands, which holds with no margin at 800 ps
-       (Interface specification).
-     - not yet covered; the ECO's bench is to apply an 8-cycle ``rst_n``
-       in each ``reg_clk`` phase against each transfer at 889 and 800 ps
+     - Revision 2 (ECO 1): a count beside the ``rst_n`` synchronizer holds
+       the core reset 20 ``clk`` cycles after the synchronizer, so the held
+       reset lasts at least 26 cycles for an 8-cycle ``rst_n``, against 21
+       needed at 889 ps and 23 at 800 ps (Interface specification, section
+       Resets). Revision 1 keeps its minimum of 24 cycles.
+     - ECO bench ``test=resets``: an 8-cycle ``rst_n`` in each ``reg_clk``
+       phase against START, FLUSH, COMMIT and the status transfer, at 889
+       and 800 ps, alone and with ``reg_rst_n``, seen to fail on the base
+       RTL (run eco1-1); the ECO levels' sign-off and bench-grade
    * - R13
      - Spare scan flops left off the chains would fail the floorplan check
        (scan flops in no chain) and the shift simulation (9,802 chained
@@ -320,6 +324,85 @@ their plusargs (``test=NAME``).
        ``--release`` for both grades. A metal-only ECO starts from release
        1.3's routed database as make rebuilds it.
      - run release-4 (release 1.3 sign-off of both grades)
+   * - R15
+     - If only the core is held by the count while the register domain's copy
+       of the core reset still comes from the pin synchronizer, that copy
+       falls while the core stays in reset, and a START, FLUSH or COMMIT
+       written then raises a request that is already high when the core
+       leaves reset. The core ignores such a request, so the transfer is lost
+       although the register side took it.
+     - high
+     - Every core consumer takes the held reset, including the register
+       domain's copy and the core's hold-off of the three handshakes, so the
+       register side accepts no START or FLUSH until the core is out of
+       reset. The crossing entry of revision 2 names the held reset's
+       register.
+     - ECO bench ``test=resets``: START, FLUSH and COMMIT written in each
+       ``reg_clk`` cycle from the pin's release to the end of the held reset,
+       each with the outcome that the Interface specification gives; the
+       crossings check of both ECO levels
+   * - R16
+     - Driving the reset tree from a spare scan flop up to 30 um away, in
+       place of the synchronizer's flop, lengthens every synchronous reset
+       path by the weak drive and the wire, and the 1.25 GHz base keeps only
+       +26.7 ps at SS.
+     - medium
+     - The held reset's flop drives the tree's root through a spare BUFx4 of
+       the cluster nearest to the root (18 um away in both grades).
+     - sign-off slack of both ECO levels; the reset paths' worst slack at SS
+       before and after in run eco1-1
+   * - R17
+     - The count needs six spare flops on ``clk`` and, as a binary count with
+       a decode of 19, some 20 to 25 gates within reach of the synchronizer,
+       and one XOR is all a cluster has.
+     - high
+     - The count is a five-bit linear-feedback shift register, which needs a
+       single XOR, and the held reset's set condition reads three bits. The
+       unit is 11 gates, six flops and one buffer, mapped onto the three
+       clusters nearest the synchronizer (``eco/eco1/spares.v``).
+     - the ECO stage's spare log and the floorplan check of both ECO levels
+   * - R18
+     - The first text of revision 2 said a START written before the core
+       leaves reset is performed once the register side sees the reset end;
+       the access rules also hold it back until the first status word after
+       the reset.
+     - medium
+     - The row of Requests that meet gives both conditions.
+     - ECO bench ``test=resets`` (the START written in the held window)
+   * - R19
+     - A framing event sampled after ``rst_n`` falls and before the internal
+       reset rises is lost too, which the text did not say.
+     - low
+     - Core reset alone says so, with 2 or 3 ``clk`` cycles in revision 1 and
+       3 or 4 in revision 2.
+     - text only; the bench's ``test=status_reset`` checks the bound before
+       ``rst_n`` falls, and the cycles after it are not tested
+   * - R20
+     - In the layout the new registers are spare flops named ``spare_*``, and
+       nothing tied them to the RTL's registers for equivalence.
+     - medium
+     - The ECO stage's log names the register that each spare flop takes,
+       and the sign-off's equivalence pairs renamed registers itself. The
+       stage also simulates the edited netlist against the patched
+       synthesis before the layout is touched.
+     - equiv and rtl of both ECO levels
+   * - R21
+     - The capture bounds of revision 2 (32 and 52 cycles) were first only
+       shifted by 20, not derived.
+     - low
+     - The derivation is in the specification: the internal reset falls
+       exactly 20 ``clk`` cycles later after the same synchronizer, and
+       every later step is that of revision 1.
+     - ECO bench ``test=resets`` (a start of frame before 32 cycles ignored
+       and one after 52 accepted)
+   * - R22
+     - A mode's constraints that named the old reset register or net would
+       miss the held reset's register.
+     - low
+     - None does: the reset crossing between the clocks is bounded by clock
+       groups, not by register names.
+     - the sdc and exceptions checks of both ECO levels, which fail on a
+       constraint that matches nothing
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to

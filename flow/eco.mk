@@ -55,6 +55,8 @@ RESET_REGISTER ?= $(if $(ECO),$(shell awk '$$5 == "$(ECO_RESET_USE)" {print $$1}
 reset-paths: $(FLOW_DIR)/reset_paths.txt
 	@head -1 $<
 
-$(FLOW_DIR)/reset_paths.txt: $(FLOW_DIR)/final.odb flow/reset_paths.tcl $(BUILD)/signoff/$(GRADE)/parasitics/SS.spef
-	RESET_REGISTER='$(RESET_REGISTER)' SPEF=$(BUILD)/signoff/$(GRADE)/parasitics/SS.spef REPORT=$@ BUILD_DIR=$(BUILD) \
+RESET_SPEF ?= $(BUILD)/signoff/$(GRADE)/parasitics/SS.spef
+
+$(FLOW_DIR)/reset_paths.txt: $(FLOW_DIR)/final.odb flow/reset_paths.tcl $(RESET_SPEF)
+	RESET_REGISTER='$(RESET_REGISTER)' SPEF=$(RESET_SPEF) REPORT=$@ BUILD_DIR=$(BUILD) \
 	  $(LAYOUT_RUN) flow/reset_paths.tcl > $(FLOW_DIR)/reset_paths.log 2>&1 || { tail -20 $(FLOW_DIR)/reset_paths.log; exit 1; }
