@@ -393,8 +393,9 @@ their plusargs (``test=NAME``).
      - The derivation is in the specification: the internal reset falls
        exactly 20 ``clk`` cycles later after the same synchronizer, and
        every later step is that of revision 1.
-     - ECO bench ``test=resets`` (a start of frame before 32 cycles ignored
-       and one after 52 accepted)
+     - ECO bench ``test=regs`` (starts of frame swept from 8 to 54 cycles
+       after ``rst_n`` rises: none taken before 32, every one from 52), and
+       the frame at the bound that ends each trial of ``test=resets``
    * - R22
      - A mode's constraints that named the old reset register or net would
        miss the held reset's register.
