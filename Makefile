@@ -87,8 +87,9 @@ ci-grade: place equiv early check-floorplan spare-mix bench-grade
 
 # The whole sign-off of every level, then the project's own checks, which run
 # even when the sign-off fails so that every miss is seen in one pass. The
-# layouts are built first, the bases before their ECO levels, and the levels
-# are then signed off two at a time. LEVELS can name fewer, and SIGNOFF_ARGS
+# layouts are built first, the bases before their ECO levels and the shared
+# patched sources before either ECO level, and the levels are then signed off
+# two at a time, each with its log in build/signoff-LEVEL.log. LEVELS can name fewer, and SIGNOFF_ARGS
 # adds options, such as --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 2
@@ -96,6 +97,7 @@ SIGNOFF_JOBS ?= 2
 .PHONY: layouts signoff-level
 layouts:
 	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(sort $(filter $(GRADES),$(LEVELS) $(patsubst %_eco1,%,$(LEVELS)))))
+	$(if $(filter $(ECO_LEVELS),$(LEVELS)),$(MAKE) --no-print-directory eco-src)
 	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(filter $(ECO_LEVELS),$(LEVELS)))
 
 layout-%:

@@ -44,6 +44,53 @@ both grades from a clean checkout), their sign-off reports and the
 read-back of their views. The 1.25 GHz grade's figures are given in the
 section The 1.25 GHz grade.
 
+Revisions
+---------
+
+Each grade has two revisions. Revision 1 is the layout of release 1.3.
+Revision 2 (release 1.4) is made from it by ECO 1 in the metal layers alone,
+and is the revision that ships. It holds the core reset for 20 ``clk``
+cycles after the ``rst_n`` synchronizer and reads a new ID; the pins, the
+outline, the register map, the pixel function and the timing budgets are
+those of revision 1 (Interface specification, sections Revisions and
+Resets).
+
+=========== ========== ============== ============== ===================================
+grade       revision   ID             ``rst_n`` low  level (build folder, sign-off file)
+=========== ========== ============== ============== ===================================
+1.125 GHz   1          0x444D5301     24 cycles      ``demosaic``
+1.125 GHz   2          0x444D5302     8 cycles       ``demosaic_eco1``
+1.25 GHz    1          0x444D5301     26 cycles      ``demosaic_1250``
+1.25 GHz    2          0x444D5302     8 cycles       ``demosaic_1250_eco1``
+=========== ========== ============== ============== ===================================
+
+The ``rst_n`` column is the shortest pulse that the chip's reset controller
+may give, in ``clk`` cycles; a longer one is correct in both revisions.
+Software tells the revisions apart by reading ID (address 0x00) after
+reset. The views of revision 2 are written to ``build/LEVEL/handoff/`` like
+those of a grade, with the same file names, and a chip takes every view
+from one folder.
+
+What changed in the masks, in both grades:
+
+- 19 spare cells are connected: six spare flops and 11 gates near the
+  ``rst_n`` synchronizer for the count and the held reset, one of them a
+  BUFx4 that drives the existing reset tree, and two gates at the register
+  block for the ID. The spare map marks them in its ``use`` column.
+- The reset tree's root is cut from the synchronizer and joined to that
+  buffer. The scan path that left the synchronizer through the tree is
+  joined straight to it, so the chains, their order and their inversions
+  are those of revision 1.
+- The nets that these edits touch (29 in the 1.125 GHz grade, 30 in the
+  1.25 GHz grade) are routed again. No cell is added, removed, moved or
+  resized, and the fillers stay.
+- The GDS differs from revision 1's on M2 to M7 and V1 to V6 only. M1, every
+  layer below it and the cell layers are unchanged (run eco1-1).
+
+The LEF, the pin table and the port budgets are those of revision 1. The
+timing views and the SPEF are new, because the touched nets and the
+reset paths changed.
+
 Views
 -----
 

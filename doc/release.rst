@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 ships revision 2 of both grades, made by ECO 1 on the routed
+databases of release 1.3 in the metal layers alone. The base levels
+(``demosaic``, ``demosaic_1250``) are release 1.3 unchanged: their RTL,
+testbench, constraints, flow, outline, pins and limits are the same, and
+make rebuilds their routed databases from the same files. The release
+commit and the runs that signed off all four levels are named in the
+README.
+
+What changed, and why:
+
+- The core reset is held. In revision 1 ``rst_n`` had to stay low for 24
+  ``clk`` cycles, with no margin at 800 ps, because the register side must
+  see the core reset and withdraw a pending START or FLUSH while the core
+  is still in reset (review row R12). A five-bit count beside the
+  synchronizer now holds the core reset 20 cycles after it, so 8 cycles on
+  ``rst_n`` are enough at either grade, and the register side's view and
+  the handshake hold-off take the held reset too (R15). The ID reads
+  0x444D5302. The Interface specification gives both revisions.
+- The change is a patch (``eco/eco1/``) that make applies to a copy of the
+  base's RTL and bench in the build folder. The ECO stage
+  (``scripts/eco_patch.py``, ``flow/eco.tcl``) synthesizes the patched RTL
+  with the base's script, finds the changed and new registers against the
+  base synthesis, puts the new unit and the mended cones onto spare cells
+  near their logic, and routes the touched nets again. 19 spares are used in
+  each grade; the held reset drives the existing reset tree through a spare
+  BUFx4 beside its root (R16).
+- Each revision has its own sign-off level (``demosaic_eco1``,
+  ``demosaic_1250_eco1``) with the same locked limits, a frozen table that
+  holds the base layers, placement, clock tree, ports, pins and outline to
+  the base, and goals of no cell added, removed, moved or resized.
+- The bench of revision 2 adds the R12 and R15 cases to ``test=resets``.
+  The own checks mark the spares in use, and the reset simulation runs
+  with an 8-cycle ``rst_n``.
+
+For the chip, revision 2 replaces revision 1: the GDS differs on metal and
+via layers only, the LEF and pins are the same, and the timing views are
+new (Integration notes, section Revisions).
+
 Release 1.3
 -----------
 
