@@ -351,7 +351,8 @@ between instances, so the three instances can share one ``clk`` or take one
 each. Both resets are active low, may change at any time, and are
 synchronized inside, so both clocks must run during either reset. The
 minimum lengths are given in the Interface specification (section Resets):
-24 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``.
+8 ``clk`` cycles for ``rst_n`` in revision 2 (24 in revision 1, section
+Revisions) and 4 ``reg_clk`` cycles for ``reg_rst_n``.
 ``rst_n`` enters on the south edge, ``reg_rst_n`` on the north edge.
 
 Modes and constraints

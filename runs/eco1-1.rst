@@ -99,3 +99,20 @@ The runs stop at 20 errors, so the R12 and R15 lines come from the same
 cases run alone on a scratch copy without the cap. On the base RTL the R12
 FLUSH, COMMIT and status trials and the R15 START and COMMIT cases pass, as
 the base reaches those outcomes without a held reset.
+
+Bench, coverage and mutants on revision 2
+-----------------------------------------
+
+``make bench GRADE=demosaic_eco1`` (the sign-off's ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` on the patched copy) passed::
+
+    PASS  coverage     5 of 5 items passed, 325 s
+    PASS  bench        16 of 16 items passed, 329 s
+    PASS  mutants      2 of 2 items passed, 480 s
+        note: survivor 2 (all): .../eco1/src/rtl/raw_store.sv:56: u_raw_store.read_bank[1] inverted in 'read_bank == bank[1:0]', in the logic of u_raw_store.bank_read
+        note: survivor 99 (control): .../eco1/src/rtl/mbist_collar.sv:57: u_rst_hold.hold_n_q stuck at 1 in 'if (rst) begin', in the logic of u_raw_store.g_bank[0].u_bank.u_collar.en_q
+
+The two survivors are at the sites, and of the kinds, of the two equivalent
+survivors of the base (Verification note, section Mutants); the second is
+the collar enable's reset removed, which the draw now names by the held
+reset's register. They were not co-simulated again.
