@@ -544,11 +544,16 @@ x, y         placement point of the cell in um from the block's lower-left
              corner (the lower-left corner of the placed cell, as in DEF)
 orient       DEF orientation of the cell (N or FS, by row)
 tie_net      the cluster's tie net
+use          revision 2 only: what a spare in use now does (the RTL register
+             of a flop, the map instance or mended register of a gate), ``-``
+             for a free spare
 ============ ==================================================================
 
 The map is written from the final database with the other views. ``make
 handoff`` stops if a spare has a kind or a cell other than planned, a tied
-pin off its cluster's tie net, or a spare flop on no chain. The read-back
+pin off its cluster's tie net (a spare in use excepted), or a spare flop on
+no chain. In revision 2 a spare in use must have a pin off its tie net, and
+the read-back counts the spares in use and free by kind. The read-back
 holds the map to the delivered netlist and scan order. Every spare instance
 of ``demosaic.v`` must be in the map with the same cell and every map line
 in the netlist, a spare gate must connect to nothing but its tie net, and

@@ -208,3 +208,23 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck, each grade
      - 39,881 (die), 8,243 and 7,993 (cells)
      - release-4
+   * - eco1-1
+     - 742fad0 to 75ee3cb
+     - ECO 1 (revision 2) on both grades in working builds: 19 spares each, partial sign-off (logic, timing, layout, decks) PASS, own checks pass, patched bench fails on the base RTL
+     - +23.98; +34.55 (stage's extraction)
+     - 0; 0
+     - +7.85; +9.03 (FF)
+     - 0; 0
+     - 0 router, 0 deck, each level
+     - 39,881 (die)
+     - eco1-1
+   * - release-5
+     - b5868f0
+     - four levels (release 1.3 bases and ECO 1 of both grades): clean checkout to GDS, ``--record`` SIGNOFF PASS for each, own checks and read-back pass
+     - +26.7 (800 ps); +42.6 (889 ps), ECO levels
+     - 0; 0
+     - +8.2; +8.8 (FF)
+     - 0; 0
+     - 0 router, 0 deck, each level
+     - 39,881 (die), unchanged cells
+     - release-5

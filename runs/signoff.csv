@@ -31,3 +31,35 @@ demosaic_1250,setup_slack_ns,0.026693
 demosaic_1250,synth_cells,44417
 demosaic_1250,timed_endpoints,73194
 demosaic_1250,wire_length_um,381367
+demosaic_1250_eco1,bench_latency_cycles,36
+demosaic_1250_eco1,bench_mbist_cycles,2645
+demosaic_1250_eco1,bench_pixels_per_kcycle,1000
+demosaic_1250_eco1,cell_area_um2,8243.4
+demosaic_1250_eco1,core_area_um2,38970.2
+demosaic_1250_eco1,die_area_um2,39880.5
+demosaic_1250_eco1,excepted_endpoints,582
+demosaic_1250_eco1,exceptions,12
+demosaic_1250_eco1,hold_slack_ns,0.00819
+demosaic_1250_eco1,max_delays_ns,9.8
+demosaic_1250_eco1,period_ns,0.8
+demosaic_1250_eco1,power_mw,115.104
+demosaic_1250_eco1,setup_slack_ns,0.026693
+demosaic_1250_eco1,synth_cells,43925
+demosaic_1250_eco1,timed_endpoints,73212
+demosaic_1250_eco1,wire_length_um,381611
+demosaic_eco1,bench_latency_cycles,36
+demosaic_eco1,bench_mbist_cycles,2645
+demosaic_eco1,bench_pixels_per_kcycle,1000
+demosaic_eco1,cell_area_um2,7992.57
+demosaic_eco1,core_area_um2,38970.2
+demosaic_eco1,die_area_um2,39880.5
+demosaic_eco1,excepted_endpoints,582
+demosaic_eco1,exceptions,12
+demosaic_eco1,hold_slack_ns,0.008768
+demosaic_eco1,max_delays_ns,9.889
+demosaic_eco1,period_ns,0.889
+demosaic_eco1,power_mw,105.298
+demosaic_eco1,setup_slack_ns,0.042551
+demosaic_eco1,synth_cells,43360
+demosaic_eco1,timed_endpoints,73196
+demosaic_eco1,wire_length_um,370581
