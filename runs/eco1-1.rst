@@ -32,7 +32,10 @@ mended on the way:
 - The router refused the first edit (``ODB-0370``, disconnect of a
   dont_touch instance): the spares and their tie nets are dont_touch. The
   stage now lifts the mark for each edit and sets it again.
-- In the 1.25 GHz grade no one-gate mend of ``rdata_q[1]`` was found. First,
+- In the 1.25 GHz grade the stage's own check stopped the first mend of
+  ``rdata_q[1]`` (``eco: CHECK FAIL register u_reg_block.rdata_q[1]``, ``the
+  edited netlist differs from the new synthesis at 2 points``), and then no
+  one-gate mend was found. First,
   57 and then 170 candidates fitted the search's random states by chance
   and failed on fresh ones, because the read of ID is rare among random
   states; each candidate is now checked on two other sets of states before

@@ -211,6 +211,27 @@ What failed or went unchecked
   the IR drop rest on typical-only abstract SRAM views and are estimates.
 - The two mutant survivors on revision 2 are at the sites of the base's two
   equivalent survivors and were not co-simulated again.
-- The cell-count guard of the ECO stage (no cell added or removed) was not
-  seen to fail; the sign-off's frozen check, which judges the same, was
-  not given a bad layout in this run.
+- The cell-count guard of the ECO stage was seen to fail once, on the
+  edits of the 1.125 GHz grade with one placed buffer added by hand
+  (``eco: 543470 cells before the change, 543471 after``); an unplaced one
+  stopped the filler step first (``DPL-0405``). The sign-off's frozen
+  check, which judges the same, was not given a bad layout in this run.
+
+Release run
+-----------
+
+After this record was committed (3b2480d), the same checkout was pulled
+forward and ``make signoff SIGNOFF_ARGS=--release`` was run. The layouts,
+views and syntheses were up to date by their content stamps, so only the
+sign-off and the own checks ran again. All four levels gave SIGNOFF PASS
+with the release bars (nothing open), the record check comparing each
+level's figures with runs/signoff.csv, and every own check passed::
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_1250: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_1250_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    own checks passed: check-floorplan-final check-mbist check-shift-constraints scan-sim-final reset-sim bench-grade handoff-readback   (each level)
+
+``.ci/run`` passed on 3b2480d with an empty HOME in 18.5 minutes, beside the
+release run.
