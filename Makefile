@@ -13,16 +13,22 @@ THREADS ?= 4
 # Each grade also has a revision made by a metal-only ECO on its routed
 # database, signed off as a level of its own (GRADE_eco1, see eco/). Such a
 # level takes its base grade's constraints and its base's layout.
-GRADES     := demosaic demosaic_1250
-ECO_LEVELS := $(addsuffix _eco1,$(GRADES))
-LEVELS     := $(GRADES) $(ECO_LEVELS)
-GRADE      ?= demosaic
+#
+# The compact derivative is revision 2 of the 1.125 GHz grade laid out on all
+# layers on a smaller outline. It takes the patched sources of the ECO levels,
+# the grade's constraints and its own flow settings (flow/settings_compact.tcl).
+GRADES      := demosaic demosaic_1250
+ECO_LEVELS  := $(addsuffix _eco1,$(GRADES))
+DERIVATIVES := demosaic_compact
+LEVELS      := $(GRADES) $(ECO_LEVELS) $(DERIVATIVES)
+GRADE       ?= demosaic
 ifeq ($(filter $(GRADE),$(LEVELS)),)
 $(error GRADE is '$(GRADE)', not one of $(LEVELS))
 endif
 export GRADE
-BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
+BASE_GRADE := $(patsubst %_compact,%,$(patsubst %_eco1,%,$(GRADE)))
 ECO        := $(if $(filter $(GRADE),$(ECO_LEVELS)),eco1)
+REVISION   := $(if $(filter $(GRADE),$(ECO_LEVELS) $(DERIVATIVES)),eco1)
 BUILD   ?= build/$(GRADE)
 CONFIG  := signoff/$(GRADE).toml
 SDC_DIR := $(if $(filter demosaic,$(BASE_GRADE)),constraints,constraints/$(BASE_GRADE))
@@ -32,8 +38,21 @@ SDC_FILES := constraints/demosaic.sdc $(wildcard $(SDC_DIR)/*.sdc)
 # Committed contract of the port positions. The placement stage takes the
 # scan chains' pins from it; PIN_TABLE= on the command line lets the median
 # rule place them, for a new table.
-PIN_TABLE ?= doc/pin_table.rst
-export PIN_TABLE
+# It is passed to the placement by name, not exported, so that a make of
+# another level started from this one takes that level's table.
+LEVEL_PIN_TABLE := $(if $(filter $(GRADE),$(DERIVATIVES)),doc/pin_table_compact.rst,doc/pin_table.rst)
+PIN_TABLE ?= $(LEVEL_PIN_TABLE)
+
+# A derivative keeps the base's pin order: its chain pins keep their side of
+# the control and BIST groups, and the floorplan check compares the order
+# along every edge with the base's table.
+PIN_ORDER := $(if $(filter $(GRADE),$(DERIVATIVES)),doc/pin_table.rst)
+
+# Flow settings of the level. The derivative's file reads the base's and
+# changes the outline, the regions and the power grid's offsets.
+FLOW_SETTINGS  := $(if $(filter $(GRADE),$(DERIVATIVES)),flow/settings_compact.tcl,flow/settings.tcl)
+SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
+export FLOW_SETTINGS
 
 # TOOL COMMANDS AND FLOW STAGES
 include tools/tools.mk
@@ -69,21 +88,31 @@ early: $(BUILD)/flow/place.def
 # The pins are placed before timing-driven placement and stay fixed after it,
 # so the placed layout is held to the pin table already.
 check-floorplan: $(BUILD)/flow/place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings $(FLOW_SETTINGS) --pin-table $(PIN_TABLE) --floorplan-def $(BUILD)/flow/floorplan.def$(if $(PIN_ORDER), --pin-order $(PIN_ORDER))
 
 # The test command. The bench, the lock comparison (inside the bench run) and
-# the 1.125 GHz grade's checks come first; then the 1.25 GHz grade is
-# synthesized, placed and checked the same way, and its bench runs are
-# repeated at its own clk period. Last, the patched bench of revision 2 runs
-# on its patched RTL at 889 ps and at 800 ps.
+# the 1.125 GHz grade's checks come first. Then the 1.25 GHz grade is
+# synthesized, placed and checked the same way, with its bench runs repeated
+# at its own clk period, beside the compact derivative, which is synthesized
+# from revision 2's patched RTL, placed on its own outline and checked the
+# same way but for the bench. Last, the patched bench of revision 2 runs on
+# its patched RTL at 889 ps and at 800 ps.
 ci: model-test bench bench-d4 ci-grade
-	$(MAKE) --no-print-directory ci-grade GRADE=demosaic_1250
+	$(MAKE) --no-print-directory -j 2 ci-grade-demosaic_1250 ci-layout-demosaic_compact
 	$(MAKE) --no-print-directory eco-bench GRADE=demosaic_eco1
 	$(MAKE) --no-print-directory bench-grade GRADE=demosaic_1250_eco1
 
-.PHONY: ci-grade
-ci-grade: place equiv early check-floorplan spare-mix bench-grade
+# A level's placement, its early sign-off, the equivalence of its placed
+# netlist and its floorplan, pin table, chain, spare and memory test path
+# checks; ci-grade adds the bench at the level's period.
+.PHONY: ci-grade ci-layout
+ci-grade: ci-layout bench-grade
+
+ci-layout: place equiv early check-floorplan spare-mix
 	$(MAKE) --no-print-directory check-mbist MBIST_NETLIST=$(FLOW_DIR)/place.v MBIST_DEF=$(FLOW_DIR)/place.def
+
+ci-grade-% ci-layout-%:
+	$(MAKE) --no-print-directory $(patsubst %-$*,%,$@) GRADE=$*
 
 # The whole sign-off of every level, then the project's own checks, which run
 # even when the sign-off fails so that every miss is seen in one pass. The
@@ -96,10 +125,12 @@ SIGNOFF_JOBS ?= 2
 
 .PHONY: layouts signoff-level
 layouts:
+	$(if $(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS)),$(MAKE) --no-print-directory eco-src)
 	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(sort $(filter $(GRADES),$(LEVELS) $(patsubst %_eco1,%,$(LEVELS)))))
-	$(if $(filter $(ECO_LEVELS),$(LEVELS)),$(MAKE) --no-print-directory eco-src)
-	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(filter $(ECO_LEVELS),$(LEVELS)))
+	$(MAKE) --no-print-directory -j 3 $(addprefix layout-,$(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS)))
 
+# The bases run side by side on two sets of cores, then the ECO levels on
+# the first set beside the derivative on the second.
 layout-%:
 	$(MAKE) --no-print-directory GRADE=$* gds $(if $(filter $*,$(ECO_LEVELS)),BASE_BUILT=1,BACKEND_CPUS=$(if $(filter demosaic,$*),7-14,0-6))
 

@@ -1,18 +1,20 @@
-# SOURCES OF AN ECO LEVEL
-# The revision's RTL and bench are the base's with the patches of eco/ECO
+# SOURCES OF A REVISION
+# A revision's RTL and bench are the base's with the patches of eco/REVISION
 # applied, in a copy in the build folder that every level of the revision
-# shares. A patch that does not apply stops make.
-ECO_PATCHES = $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch)
-ECO_SRC     = build/$(ECO)/src
+# shares, the ECO levels and the derivative alike. A patch that does not
+# apply stops make.
+ECO_PATCHES = $(wildcard eco/$(REVISION)/rtl.patch eco/$(REVISION)/tb.patch)
+ECO_SRC     = build/$(REVISION)/src
 ECO_BASE    = $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json
 
-ifneq ($(ECO),)
-build/$(ECO)/src.mk: $(ECO_PATCHES) $(ECO_BASE) eco/apply.py
+ifneq ($(REVISION),)
+build/$(REVISION)/src.mk: $(ECO_PATCHES) $(ECO_BASE) eco/apply.py
 	@mkdir -p $(@D)
 	python3 eco/apply.py --patches $(ECO_PATCHES) --out $(ECO_SRC) --prefix $(ECO_SRC) --makefile $@.new
 	@mv $@.new $@
 
--include build/$(ECO)/src.mk
+-include build/$(REVISION)/src.mk
+include eco/$(REVISION)/revision.mk
 
 RTL_FILES   := $(ECO_RTL_FILES)
 DESIGN_JSON := $(ECO_SRC)/design.json

@@ -7,7 +7,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS    ?= 7-14
 BACKEND_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-BACKEND_SCRIPTS := flow/scenes.tcl flow/common.tcl flow/settings.tcl $(SDC_FILES)
+BACKEND_SCRIPTS := flow/scenes.tcl flow/common.tcl $(SETTINGS_FILES) $(SDC_FILES)
 CTS_INPUTS      := $(FLOW_DIR)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS)
 ROUTE_INPUTS    := $(FLOW_DIR)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
 FINAL_INPUTS    := $(FLOW_DIR)/route.odb flow/finish.tcl $(BACKEND_SCRIPTS)

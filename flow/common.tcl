@@ -1,4 +1,5 @@
-source flow/settings.tcl
+# The level's settings (FLOW_SETTINGS), the base's by default.
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 

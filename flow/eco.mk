@@ -11,7 +11,7 @@ SPARE_USE_LOG := $(FLOW_DIR)/eco_spares.txt
 
 BASE_BUILD := build/$(BASE_GRADE)
 ECO_INPUTS := $(BASE_BUILD)/flow/final.odb $(BASE_BUILD)/flow/final.def $(BASE_BUILD)/flow/final.v $(BASE_BUILD)/synth/demosaic.v \
-  $(SYNTH_DIR)/demosaic.v $(ECO_MAP) eco/$(ECO)/eco.mk scripts/eco_patch.py scripts/netlist_sim.py flow/settings.tcl
+  $(SYNTH_DIR)/demosaic.v $(ECO_MAP) eco/$(ECO)/eco.mk scripts/eco_patch.py scripts/netlist_sim.py $(SETTINGS_FILES)
 ECO_LAYOUT_INPUTS := $(FLOW_DIR)/eco_edits.tcl $(BASE_BUILD)/flow/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
 
 .PHONY: base-layout eco-edits
@@ -25,7 +25,7 @@ $(FLOW_DIR)/eco.sha: $(if $(BASE_BUILT),,base-layout) $(SYNTH_DIR)/demosaic.v FO
 
 $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/eco_spares.txt $(FLOW_DIR)/eco_nets.txt &: $(FLOW_DIR)/eco.sha
 	python3 scripts/eco_patch.py --liberty $(CHECK_LIBERTY) --base-synth $(BASE_BUILD)/synth/demosaic.v --new-synth $(SYNTH_DIR)/demosaic.v \
-	  --layout $(BASE_BUILD)/flow/final.v --def $(BASE_BUILD)/flow/final.def --settings flow/settings.tcl \
+	  --layout $(BASE_BUILD)/flow/final.v --def $(BASE_BUILD)/flow/final.def --settings $(FLOW_SETTINGS) \
 	  --unit $(ECO_UNIT) --map $(ECO_MAP) $(ECO_PORTS) --net-prefix $(ECO) \
 	  --edits $(FLOW_DIR)/eco_edits.tcl --spares-log $(FLOW_DIR)/eco_spares.txt --nets-log $(FLOW_DIR)/eco_nets.txt \
 	  > $(FLOW_DIR)/eco_patch.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_patch.log; exit 1; }
@@ -48,8 +48,8 @@ endif
 # RESET PATHS
 # Setup slack at the slow corner of the paths from the register that drives
 # the core reset tree: the synchronizer in the base, the held reset's spare
-# flop after ECO 1.
-RESET_REGISTER ?= $(if $(ECO),$(shell awk '$$5 == "$(ECO_RESET_USE)" {print $$1}' $(FLOW_DIR)/eco_spares.txt 2>/dev/null),u_rst_sync.sync_q$$_DFF_P_)
+# flop after ECO 1, and the held reset's own register in the derivative.
+RESET_REGISTER ?= $(if $(ECO),$(shell awk '$$5 == "$(ECO_RESET_USE)" {print $$1}' $(FLOW_DIR)/eco_spares.txt 2>/dev/null),$(if $(REVISION),u_rst_hold.hold_n_q$$_DFFE_PP_,u_rst_sync.sync_q$$_DFF_P_))
 
 .PHONY: reset-paths
 reset-paths: $(FLOW_DIR)/reset_paths.txt

@@ -65,7 +65,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # The frozen outline stands as long as the derived one lies within a point
 # of utilization of it.
 set derived_height $die_height
-if {[info exists FROZEN_DIE_HEIGHT]} {
+if {[info exists DIE_AREA_MAX]} {
+  # An outline set by an area goal is the largest 2:1 die of whole core rows
+  # within the goal. The netlist must still fill it to the level's start
+  # utilization within a point.
+  set rows [expr {int(floor((sqrt($DIE_AREA_MAX / $CORE_ASPECT_RATIO) - 2 * $margin) / $row_height))}]
+  while {$CORE_ASPECT_RATIO * pow($rows * $row_height + 2 * $margin, 2) > $DIE_AREA_MAX} {
+    incr rows -1
+  }
+  set goal_height [expr {$rows * $row_height + 2 * $margin}]
+  set goal_core [expr {($CORE_ASPECT_RATIO * $goal_height - 2 * $margin) * ($goal_height - 2 * $margin)}]
+  set start_utilization [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / $goal_core}]
+  if {abs($start_utilization - $CORE_UTILIZATION) > 1.0} {
+    error "the netlist fills the [format %.2f $goal_height] um outline of the area goal to [format %.2f $start_utilization]%, the level's start target is $CORE_UTILIZATION%"
+  }
+  set die_height $goal_height
+} elseif {[info exists FROZEN_DIE_HEIGHT]} {
   set frozen_core [expr {($CORE_ASPECT_RATIO * $FROZEN_DIE_HEIGHT - 2 * $margin) * ($FROZEN_DIE_HEIGHT - 2 * $margin)}]
   set derived_core [expr {($CORE_ASPECT_RATIO * $derived_height - 2 * $margin) * ($derived_height - 2 * $margin)}]
   if {abs($derived_core / $frozen_core - 1.0) * $CORE_UTILIZATION > 1.0} {
@@ -159,7 +174,8 @@ set raw_narrow [macro_width [dict get $raw_macros 0 narrow]]
 set cd_column [macro_width [dict get $cd_macros 0 wide]]
 # The west strip and the channels get two sites more than the rows beside the
 # macros need, because the rows are cut on the site grid.
-set west_strip [expr {max($WEST_STRIP, $MIN_ROW_WIDTH + $MACRO_HALO + 2 * $site_width)}]
+# A level without the strip has the raw store flush with the core's west edge.
+set west_strip [expr {$WEST_STRIP > 0 ? max($WEST_STRIP, $MIN_ROW_WIDTH + $MACRO_HALO + 2 * $site_width) : 0.0}]
 set channel [expr {max($CHANNEL_WIDTH, $MIN_ROW_WIDTH + 2 * $MACRO_HALO + 2 * $site_width)}]
 set raw_store_width [expr {2 * $raw_wide + 2 * $raw_narrow + 2 * $channel}]
 set cd_store_width [expr {4 * $cd_column + 2 * $channel}]
@@ -168,6 +184,9 @@ set raw_left [expr {$core_left + $west_strip}]
 set raw_right [expr {$raw_left + $raw_store_width}]
 set cd_left [expr {$raw_right + $FIRST_PASS_SHARE * $logic_width}]
 set cd_right [expr {$cd_left + $cd_store_width}]
+if {[info exists FIRST_PASS_MIN] && $cd_left - $raw_right < $FIRST_PASS_MIN} {
+  error "the first pass is [format %.2f [expr {$cd_left - $raw_right}]] um wide, under $FIRST_PASS_MIN um"
+}
 
 # RAW STORE
 # Each row holds two banks, each bank's wide and narrow macro facing one
@@ -215,6 +234,9 @@ dict for {bank pair} $cd_macros {
   set cd_top [expr {max($cd_top, [um [[[dict get $pair narrow] getBBox] yMax]])}]
 }
 set corridor [expr {$core_top - $cd_top}]
+if {$corridor < $MACRO_HALO} {
+  error "the color-difference columns and their halo need [format %.2f [expr {$cd_top + $MACRO_HALO - $core_bottom}]] um of core height, the core has [format %.2f [expr {$core_top - $core_bottom}]] um"
+}
 set corridor_blocked [expr {$corridor < $MIN_ROW_WIDTH + $MACRO_HALO}]
 if {$corridor_blocked} {
   set block_left [expr {round(($cd_left - $MACRO_HALO) * $dbu)}]

@@ -9,8 +9,8 @@ FLOW_DIR   := $(BUILD)/flow
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
-PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_pins.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES) $(PIN_TABLE)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/demosaic.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS_FILES) flow/common.tcl $(SDC_FILES)
+PLACE_INPUTS     := $(FLOW_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_pins.tcl $(SETTINGS_FILES) flow/common.tcl $(SDC_FILES) $(PIN_TABLE) $(PIN_ORDER)
 
 .PHONY: synth floorplan place place-reports pin-table FORCE
 
@@ -47,12 +47,13 @@ $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.odb &: $(FLOW_DIR)/floorplan.sha
 	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
 
 $(FLOW_DIR)/place.def $(FLOW_DIR)/place.odb &: $(FLOW_DIR)/place.sha
-	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	BUILD_DIR=$(BUILD) PIN_TABLE=$(PIN_TABLE) PIN_ORDER=$(PIN_ORDER) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 
-# The pin table of the integration notes is the placement stage's pin plan.
-# The floorplan check and the read-back hold the layout and the LEF to it.
+# The pin table of the integration notes is the placement stage's pin plan,
+# one table a floorplan (LEVEL_PIN_TABLE). The floorplan check and the
+# read-back hold the layout and the LEF to it.
 pin-table: $(FLOW_DIR)/place.def
-	cp $(FLOW_DIR)/pin_table.rst doc/pin_table.rst
+	cp $(FLOW_DIR)/pin_table.rst $(LEVEL_PIN_TABLE)
 
 # Timing of the placed design by mode, with a global route for congestion in
 # the functional one, and a picture.
@@ -82,4 +83,18 @@ $(FLOW_DIR)/classes_final_%.txt: $(FLOW_DIR)/final.odb flow/path_classes.tcl $(S
 # synthesized netlist and compared with the flow's settings.
 .PHONY: spare-mix
 spare-mix: $(SYNTH_DIR)/demosaic.v
-	python3 scripts/spare_mix.py --netlist $< --settings flow/settings.tcl
+	python3 scripts/spare_mix.py --netlist $< --settings $(FLOW_SETTINGS)
+
+# A floorplan is judged on its placement before it is routed: the cell
+# density of each region, and a static drop at one input activity for all
+# (flow/ir_place.tcl), which is read against the same run on another level's
+# placement because the workload's activity comes only with the netlist.
+.PHONY: region-density ir-place
+region-density: $(FLOW_DIR)/place.def scripts/region_density.py
+	python3 scripts/region_density.py --def $< --settings $(FLOW_SETTINGS)
+
+ir-place: $(FLOW_DIR)/ir_place.txt
+
+$(FLOW_DIR)/ir_place.txt: $(FLOW_DIR)/place.odb flow/ir_place.tcl
+	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) flow/ir_place.tcl > $(FLOW_DIR)/ir_place.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_place.log; exit 1; }
+	@cat $@

@@ -3,7 +3,7 @@
 # writes the views that do not depend on the corner.
 
 HANDOFF_DIR    := $(BUILD)/handoff
-HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl flow/settings.tcl rtl/reg_block.sv $(SDC_FILES)
+HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl flow/scenes.tcl flow/common.tcl $(SETTINGS_FILES) rtl/reg_block.sv $(SDC_FILES)
 
 # An ECO level names its spare-use log here. The spare cell map then marks
 # the spares in use, and the read-back holds them to the log. The log must be

@@ -22,11 +22,22 @@ set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 21.6
 set mesh_offset 5.0
+# A level with MESH_CENTRED keeps the pitch and centres the M8 pairs on the
+# core's height, so that the north and south macro rows are reached alike
+# whatever the height. The offset gives the centre of each pair's first
+# strap.
+set m8_offset $mesh_offset
+if {[info exists MESH_CENTRED] && $MESH_CENTRED} {
+  set core_height [expr {$core_top - $core_bottom}]
+  set pair_height [expr {2 * $mesh_width + $mesh_spacing}]
+  set pairs [expr {int(floor(($core_height - $pair_height) / $mesh_pitch)) + 1}]
+  set m8_offset [expr {($core_height - ($pairs - 1) * $mesh_pitch - $pair_height) / 2 + $mesh_width / 2}]
+}
 set m7_width 0.544
 set m7_offset [expr {$mesh_offset + ($mesh_width - $m7_width) / 2}]
 set m7_spacing [expr {$mesh_width + $mesh_spacing - $m7_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {$mesh_pitch / 2}] -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -50,3 +61,29 @@ add_pdn_connect -grid macros -layers [list $PDN_MACRO_LAYER M5]
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# MESH OVER THE RAW STORE
+# The raw store's macro rows carry the densest current of the core, so each
+# row must have an M8 strap of either supply over it.
+set raw_rows {}
+foreach inst [design_macros] {
+  if {![string match *raw_store* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict set raw_rows [$box yMin] [$box yMax]
+}
+dict for {row_bottom row_top} $raw_rows {
+  foreach net_name {VDD VSS} {
+    set covered 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+        if {[$wire yMin] >= $row_bottom && [$wire yMax] <= $row_top} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      error "no M8 $net_name strap lies over the raw store row at [um $row_bottom]-[um $row_top] um"
+    }
+  }
+}

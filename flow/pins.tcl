@@ -41,6 +41,43 @@ set pixel_center [expr {($raw_south_top + $raw_north_bottom) / 2}]
 set rgb_center [expr {([$core yMin] + [$core yMax]) / 2}]
 set register_center [expr {round(($raw_right + $cd_left) / 2 * $dbu)}]
 
+# OBJECTS THAT A PIN MUST NOT FACE
+# A pin faces a macro with its halo, or a placement blockage, when the
+# object spans the pin's slot along the edge and leaves less than a tapped
+# row between itself and that edge, so that the port's register and wires
+# would have to go around it. Boxes in database units.
+set facing_objects {}
+set halo_dbu [expr {round($MACRO_HALO * $dbu)}]
+foreach inst [design_macros] {
+  set box [$inst getBBox]
+  lappend facing_objects [list "macro [$inst getName]" [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend facing_objects [list "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc faced_object {edge position} {
+  global facing_objects core slot dbu MIN_ROW_WIDTH
+  set depth [expr {round($MIN_ROW_WIDTH * $dbu)}]
+  set low [expr {$position - $slot / 2}]
+  set high [expr {$position + $slot / 2}]
+  foreach object $facing_objects {
+    lassign $object name x0 y0 x1 y1
+    switch $edge {
+      west { set near [expr {$x0 - [$core xMin] < $depth}]; set from $y0; set to $y1 }
+      east { set near [expr {[$core xMax] - $x1 < $depth}]; set from $y0; set to $y1 }
+      south { set near [expr {$y0 - [$core yMin] < $depth}]; set from $x0; set to $x1 }
+      north { set near [expr {[$core yMax] - $y1 < $depth}]; set from $x0; set to $x1 }
+    }
+    if {$near && $from < $high && $to > $low} {
+      return $name
+    }
+  }
+  return ""
+}
+
 # place_pin puts the pin's centre on the given track at the die edge and
 # marks it fixed.
 proc plan_pin {port layer x y} {
@@ -79,8 +116,21 @@ foreach port $register_ports {
 # die's centre, with the clock in the middle. The BIST pins come from the
 # register block and lie under it, beside the BIST controller. The chains'
 # pins follow at placement, once the chains are cut.
+# Where a macro lies under the centre, the group goes west, slot by slot,
+# to the nearest place that faces none.
 set clk_x [track_near M5 x [expr {([$die xMin] + [$die xMax]) / 2}]]
-set index [expr {-[lsearch $control_ports clk]}]
+set clk_index [lsearch $control_ports clk]
+for {set shift 0} {$shift < 200} {incr shift} {
+  set clear 1
+  for {set index 0} {$index < [llength $control_ports]} {incr index} {
+    if {[faced_object south [expr {$clk_x + ($index - $clk_index) * $slot}]] ne ""} {
+      set clear 0
+    }
+  }
+  if {$clear} break
+  incr clk_x -$slot
+}
+set index [expr {-$clk_index}]
 foreach port $control_ports {
   plan_pin $port M5 [expr {$clk_x + $index * $slot}] [$die yMin]
   incr index
@@ -90,4 +140,27 @@ set index 0
 foreach port $bist_ports {
   plan_pin $port M5 [expr {$first + $index * $slot}] [$die yMin]
   incr index
+}
+
+# PINS THAT FACE A MACRO OR A BLOCKED AREA
+# The groups are placed by rule, so an outline or split that puts a pin in
+# front of a macro, its halo or the blocked corridor stops the floorplan.
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x <= [$core xMin]} {
+    set edge west
+  } elseif {$x >= [$core xMax]} {
+    set edge east
+  } elseif {$y >= [$core yMax]} {
+    set edge north
+  } else {
+    set edge south
+  }
+  set faced [faced_object $edge [expr {$edge in {west east} ? $y : $x}]]
+  if {$faced ne ""} {
+    error "pin [$term getName] on the $edge edge faces $faced"
+  }
 }

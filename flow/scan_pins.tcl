@@ -36,8 +36,9 @@ proc slot_free {position} {
   if {$x < [$::core xMin] || $x > [$::core xMax]} {
     return 0
   }
+  set half [expr {$::slot / 2}]
   foreach span $::south_blocked {
-    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+    if {$x + $half > [lindex $span 0] && $x - $half < [lindex $span 1]} {
       return 0
     }
   }
@@ -93,6 +94,55 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     error "$::env(PIN_TABLE) gives [dict size $table_slots] chain pin pairs for $SCAN_CHAINS chains"
   }
 }
+# ORDER ALONG THE SOUTH EDGE
+# A level that must keep another level's pin order (PIN_ORDER, that level's
+# pin table) keeps each chain's pair on the side of the control and BIST
+# groups that it has there. Where the median lies on the other side, the
+# pair takes the nearest free slots beyond the group.
+set order_sides {}
+if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
+  set order_x {}
+  set order_file [open $::env(PIN_ORDER)]
+  foreach line [split [read $order_file] \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+south\s+\S+\s+([0-9.]+)\s} $line -> group port x]} {
+      dict lappend order_x $group $x
+      if {[regexp {^scan_in\[([0-9]+)\]$} $port -> index]} {
+        dict set order_x chain_in $index $x
+      }
+    }
+  }
+  close $order_file
+  foreach group {control bist} {
+    if {![dict exists $order_x $group]} {
+      error "$::env(PIN_ORDER) gives no $group group on the south edge"
+    }
+    set low [tcl::mathfunc::min {*}[dict get $order_x $group]]
+    dict for {index x} [dict get $order_x chain_in] {
+      dict set order_sides $index $group [expr {$x < $low ? -1 : 1}]
+    }
+  }
+}
+set group_span {}
+foreach {group ports} {control {rst_n clk test_mode scan_en} bist {mbist_done mbist_fail}} {
+  set xs [lmap port $ports {lindex [pin_center [$block findBTerm $port]] 0}]
+  dict set group_span $group [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc side_kept {index position} {
+  if {![dict exists $::order_sides $index]} {
+    return 1
+  }
+  set west [expr {$::clk_x + $position * $::slot}]
+  set east [expr {$west + $::slot}]
+  dict for {group side} [dict get $::order_sides $index] {
+    lassign [dict get $::group_span $group] low high
+    if {($side < 0 && $east >= $low) || ($side > 0 && $west <= $high)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach pair [lsort -integer -index 1 $pairs] {
   lassign $pair index center
   if {[dict size $table_slots]} {
@@ -110,7 +160,7 @@ foreach pair [lsort -integer -index 1 $pairs] {
   set found ""
   for {set distance 0} {$distance < 1000 && $found eq ""} {incr distance} {
     foreach position [list [expr {$wanted - $distance}] [expr {$wanted + $distance}]] {
-      if {[slot_free $position] && [slot_free [expr {$position + 1}]]} {
+      if {[slot_free $position] && [slot_free [expr {$position + 1}]] && [side_kept $index $position]} {
         set found $position
         break
       }

@@ -85,8 +85,12 @@ proc blocked_top {x0 x1} {
   return $top
 }
 
+# A floorplan with the raw store flush with the core's west edge has no
+# west strip.
 set regions {}
-lappend regions [list west_strip $core_x0 $core_y0 [expr {$raw_x0 - $halo}] $core_y1 open]
+if {$raw_x0 - $halo - $core_x0 >= $min_width} {
+  lappend regions [list west_strip $core_x0 $core_y0 [expr {$raw_x0 - $halo}] $core_y1 open]
+}
 lappend regions [list raw_band $raw_x0 $band_y0 $raw_x1 $band_y1 open]
 foreach gap [channels $raw_lower] {
   lappend regions [list raw_channel [lindex $gap 0] $core_y0 [lindex $gap 1] $band_y0 channel]

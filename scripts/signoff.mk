@@ -15,8 +15,11 @@ own-checks:
 
 # FLOORPLAN
 # At an ECO level the spares in use are held to the spare-use log.
+# The report stays in the flow folder for the run records.
 check-floorplan-final: $(FLOW_DIR)/final.def $(SPARE_USE_LOG)
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl --pin-table $(PIN_TABLE)$(if $(SPARE_USE_LOG), --used-spares $(SPARE_USE_LOG))
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings $(FLOW_SETTINGS) --pin-table $(PIN_TABLE) \
+	  --floorplan-def $(FLOW_DIR)/floorplan.def$(if $(PIN_ORDER), --pin-order $(PIN_ORDER))$(if $(SPARE_USE_LOG), --used-spares $(SPARE_USE_LOG)) > $(FLOW_DIR)/check_floorplan.txt; \
+	  status=$$?; cat $(FLOW_DIR)/check_floorplan.txt; exit $$status
 
 # MEMORY TEST PATHS
 # MBIST_NETLIST and MBIST_DEF can name the placed layout instead. With an

@@ -4,9 +4,5 @@
 ECO_UNIT := u_rst_hold
 ECO_MAP  := eco/eco1/spares.v
 ECO_PORTS := --attach rst_in=u_rst_sync.sync_q:QN --takes-loads rst_out=u_rst_sync.sync_q:QN
-# The four-state reset runs with revision 2's shortest rst_n and reads its ID
-# (0x444D5302).
-RESET_SIM_ARGS = $(call SIM_PARAM,CORE_RESET_CYCLES,8) $(call SIM_PARAM,ID_VALUE,1145918210)
-
 # The map's register that drives the reset tree.
 ECO_RESET_USE := u_rst_hold.hold_n_q
