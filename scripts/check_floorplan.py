@@ -36,6 +36,10 @@ def read_settings(path):
     settings = {}
     lines = iter(open(path))
     for line in lines:
+        included = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*(;#.*)?$", line)
         if not match or match.group(2).startswith("["):
             continue
@@ -250,6 +254,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pin-table")
     parser.add_argument("--used-spares")
+    parser.add_argument("--floorplan-def", help="the level's floorplan, for its start utilization")
+    parser.add_argument("--pin-order", help="a pin table whose order along each edge the layout must keep")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -299,10 +305,33 @@ def main():
             spare_cells += name.startswith("spare_")
     utilization = 100.0 * placed_area / core_area
     target = float(settings["CORE_UTILIZATION"])
-    # The outline is sized for the target. Placement repair may add a little,
-    # the clock tree comes later.
-    checker.check(target - 1.0 <= utilization <= target + 3.0, "utilization %.2f%% is not within %g-%g%%" % (utilization, target - 1, target + 3))
-    figures.append("die %.3f x %.3f um, core %.1f um2, utilization %.2f%% with spares" % (die_width, die_height, core_area, utilization))
+    if "FINAL_UTILIZATION_MAX" in settings:
+        # A level with its own start target: the floorplan's figure within a
+        # point of it, and the layout's under the level's final bound.
+        bound = float(settings["FINAL_UTILIZATION_MAX"])
+        start = None
+        if checker.check(args.floorplan_def and os.path.exists(args.floorplan_def), "the level's start utilization needs its floorplan (--floorplan-def)"):
+            start_design = read_def(args.floorplan_def)
+            start_core = (max(row[2] + row[4] for row in start_design["rows"]) - min(row[2] for row in start_design["rows"])) * \
+                (max(row[3] for row in start_design["rows"]) + row_height - min(row[3] for row in start_design["rows"])) / units ** 2
+            start_area = 0.0
+            # The floorplan's cells are not placed yet, and its flops are
+            # already scan flops.
+            for name, component in start_design["components"].items():
+                cell = cells.get(component["master"])
+                if checker.check(cell is not None, "%s of the floorplan has no view" % name):
+                    start_area += cell["size"][0] * cell["size"][1]
+            start = 100.0 * start_area / start_core
+            checker.check(abs(start - target) <= 1.0, "start utilization %.2f%% is not within a point of %g%%" % (start, target))
+        checker.check(utilization <= bound, "utilization %.2f%% is over %g%%" % (utilization, bound))
+        figures.append("start utilization %s of target %g%%" % ("%.2f%%" % start if start is not None else "unknown", target))
+    else:
+        # The outline is sized for the target. Placement repair may add a little,
+        # the clock tree comes later.
+        checker.check(target - 1.0 <= utilization <= target + 3.0, "utilization %.2f%% is not within %g-%g%%" % (utilization, target - 1, target + 3))
+    if "DIE_AREA_MAX" in settings:
+        checker.check(die_width * die_height <= float(settings["DIE_AREA_MAX"]), "die area %.1f um2 is over %s um2" % (die_width * die_height, settings["DIE_AREA_MAX"]))
+    figures.append("die %.3f x %.3f um (%.1f um2), core %.1f um2, utilization %.2f%% with spares" % (die_width, die_height, die_width * die_height, core_area, utilization))
 
     slvt_share = slvt_cells / max(standard_cells, 1)
     checker.check(slvt_share <= float(settings["SLVT_SHARE_MAX"]), "SLVT share %.3f over %s" % (slvt_share, settings["SLVT_SHARE_MAX"]))
@@ -388,6 +417,39 @@ def main():
                 as_planned += 1
         if plan:
             figures.append("pin plan: %d of %d ports as planned in %s" % (as_planned, len(signal_pins), args.pin_table))
+
+    # PIN ORDER
+    # The ports along each edge, from its lower-left end, against another
+    # level's table: the same ports on the same edge in the same order.
+    if args.pin_order:
+        try:
+            order = read_pin_table(args.pin_order)
+        except (OSError, ValueError) as error:
+            order = {}
+            checker.check(False, "pin order table %s: %s" % (args.pin_order, error))
+        placed = {}
+        for name, pin in design["pins"].items():
+            if pin["net"] in ("VDD", "VSS") or not pin["location"]:
+                continue
+            layer, box = pin["shapes"][0]
+            corners = [ORIENTATIONS[pin["orientation"]](x, y) for x, y in ((box[0], box[1]), (box[2], box[3]))]
+            left = pin["location"][0] + min(x for x, y in corners)
+            right = pin["location"][0] + max(x for x, y in corners)
+            bottom = pin["location"][1] + min(y for x, y in corners)
+            top = pin["location"][1] + max(y for x, y in corners)
+            edge = "west" if left == die_left else "east" if right == die_right else "south" if bottom == die_bottom else "north"
+            placed[name] = (edge, (bottom + top) / 2 if edge in ("west", "east") else (left + right) / 2)
+        for edge in PIN_EDGES:
+            wanted = [port for port, row in sorted(order.items(), key=lambda item: item[1]["y" if edge in ("west", "east") else "x"]) if row["edge"] == edge]
+            found = [port for port, (where, along) in sorted(placed.items(), key=lambda item: item[1][1]) if where == edge]
+            if order and not checker.check(found == wanted, "pins on the %s edge are not in the order of %s" % (edge, args.pin_order)):
+                for index, (have, want) in enumerate(zip(found + ["none"] * len(wanted), wanted + ["none"] * len(found))):
+                    if have != want:
+                        print("  %s edge, place %d: %s, %s has %s" % (edge, index, have, args.pin_order, want))
+                        break
+        order_faults = [fault for fault in checker.faults if fault.startswith("pins on the")]
+        if order:
+            figures.append("pin order: %s" % ("every edge as in %s" % args.pin_order if not order_faults else "%d edges differ" % len(order_faults)))
 
     # ROUTING LAYERS
     bottom_layer = layer_number(settings["MIN_ROUTING_LAYER"])
@@ -582,7 +644,12 @@ def main():
         free = {kind: sum(len(members.get(kind, [])) for members in clusters.values()) - in_use[kind] for kind in spare_kinds}
         figures.append("spares in use: %d (%s)" % (sum(in_use.values()), ", ".join("%s %d" % (kind, in_use[kind]) for kind in spare_kinds)))
         figures.append("spares free: %d (%s)" % (sum(free.values()), ", ".join("%s %d" % (kind, free[kind]) for kind in spare_kinds)))
-    for region in SPARE_REGIONS:
+    # A layout with the raw store flush with the core's west edge has no west strip.
+    regions = SPARE_REGIONS
+    if raw_boxes and (min(box[0] for box in raw_boxes) - core_left) / units < float(settings["MIN_ROW_WIDTH"]) + float(settings["MACRO_HALO"]):
+        regions = [region for region in SPARE_REGIONS if region != "west_strip"]
+        checker.check(not by_region["west_strip"], "spares west of a raw store that is flush with the core's edge")
+    for region in regions:
         checker.check(by_region[region], "region %s holds no spares" % region)
         figures.append("spares in %s: %s" % (region, counts(by_region[region])))
 
