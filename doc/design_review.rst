@@ -12,7 +12,11 @@ speed grade, a sixth (R12 to R14) from a review of the planned spare-cell
 base and the first ECO, against the requirements, the plan and the built
 design, rows R15 and R16 with the plan of the first ECO, and a seventh (R17
 to R22) from a review of that change against the Interface specification
-before its patch was written, by a reviewer with no part in it. Each row gives the failing case, its severity, the fix now in
+before its patch was written, by a reviewer with no part in it. The compact
+derivative of release 1.5 brought rows R23 to R27 with its plan, and rows
+R28 to R34 from two reviews of its floorplan section against the
+requirements and that plan, after the trial placement and before the
+outline was written down, each by a reviewer with no part in it. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -404,6 +408,125 @@ their plusargs (``test=NAME``).
        groups, not by register names.
      - the sdc and exceptions checks of both ECO levels, which fail on a
        constraint that matches nothing
+   * - R23
+     - Keeping the channels and the west strip on the derivative's outline
+       takes 3,718 of the 3,862 um2 of rows lost out of the logic regions
+       (-26%), puts their cells at 47 to 61% against a placement density of
+       0.62, and cuts the horizontal tracks across the color-difference
+       store from about 2,630 to 2,060.
+     - high
+     - The west strip is dropped: the raw store stands flush with the core's
+       west edge and the pixel registers sit at the west end of the band.
+       The netlist is placed and globally routed on the outline, with a
+       static drop, before the outline is written down.
+     - trial placement and global route of run compact-1 (region densities
+       25.9 to 53.6%, overflow of the first route cleared in three
+       iterations); sign-off routing and slack of the derivative
+   * - R24
+     - The base's 52% start utilization cannot hold on a die of about
+       35,000 um2 (the netlist fills 59%), and the floorplan check's 51 to
+       55% window would fail a final figure near 61%.
+     - medium
+     - The derivative's start target is its own, 59.0%, derived in the
+       Floorplan note, held within a point, and the final figure is held
+       under 62.4%.
+     - the derivative's floorplan check, seen failing on an outline 1.2
+       points off (run compact-1)
+   * - R25
+     - With an even split of the logic width the register group faces the
+       raw store's north macro and the blocked corridor, and at the die's
+       middle the control group faces color-difference column A.
+     - medium
+     - The first pass is at least 34.4 um wide (R32), the control group
+       moves west to the nearest place that faces no macro, and the
+       floorplan stops if any pin faces a macro, its halo or a blocked area.
+     - floorplan stop seen firing on a first pass of 22 um (run
+       compact-1); the derivative's pin table
+   * - R26
+     - 12% less area raises the power per area, so the drop may reach about
+       1.9%, and the base's M8 offset leaves the top of the core, over the
+       north raw row, without a strap.
+     - medium
+     - The M8 pairs are centred on the core's height, so each raw row has
+       two pairs over it, and the floorplan stops if a raw row has no M8
+       strap of either net.
+     - static drop on the trial placement and at sign-off, per rail (runs
+       compact-1 and compact-2)
+   * - R27
+     - The plan's 4,900 sites, read as core sites, give a 266.76 x 132.30 um
+       die of 35,292 um2, over the goal and off 2:1.
+     - low
+     - 482 core rows and 4,860 core sites; 483 rows would give 35,149.6 um2.
+     - the derivative's floorplan check (die area and 2:1) and the
+       sign-off's die area limit
+   * - R28
+     - The floorplan section gave no drop for the outline that it fixes; the
+       trial's static drop from the flow's own analysis (uniform activity,
+       the libraries' macro power) reads 8.5 and 9.9%, which says nothing
+       against 2% by itself, and the sign-off's drop check cannot run on an
+       unrouted placement.
+     - high
+     - The trial's figure is read against the same analysis of the base's
+       placement (11.3 and 9.7%), and the sign-off's drop check runs on the
+       routed trial layout before the outline is written down.
+     - sign-off ir on the routed trial layout (run compact-1)
+   * - R29
+     - The control group's move west put chain 6's pins west of it, where
+       the base has them east, so the south edge's order differed from the
+       base's.
+     - low
+     - The chain pins keep each chain on the side of the control and BIST
+       groups that it has in the base's table, and the floorplan check
+       compares the order along every edge with the base's table.
+     - the derivative's floorplan check, seen failing on the trial layout
+       (run compact-1)
+   * - R30
+     - The chain pins were judged by their centre only: ``scan_in[1]``'s
+       slot reached 88 nm into a raw macro's halo and ``scan_out[2]``'s
+       12 nm.
+     - low
+     - A chain pin's whole slot must clear every halo.
+     - the derivative's pin table and the base's, both placed with the
+       rule (run compact-2)
+   * - R31
+     - The note put the VDD straps where the VSS straps are and gave the
+       base's offset as leaving no M8 pair over the north raw row, while it
+       leaves two, with 13.74 um of core above the top one.
+     - low
+     - Corrected: centring shortens the strip without M8 at the top from
+       13.74 to 8.97 um and lengthens the one at the bottom from 4.20 to
+       8.97 um, so both raw rows are reached alike.
+     - text only; the drop per rail at sign-off
+   * - R32
+     - A first pass of exactly 34.0 um passes the width stop while the
+       register group (79 slots of 0.384 um and the two halos, 34.34 um)
+       faces a halo at both ends.
+     - low
+     - The bound is 34.4 um.
+     - floorplan stop seen firing on a narrow first pass (run compact-1)
+   * - R33
+     - The band and column figures ignored the macros' snap to the M4
+       track grid: the band is 46.08 um (154 rows, 41.58 um of rows), and
+       the columns with their halo need 128.55 um.
+     - low
+     - Corrected in the note; no row count changes.
+     - text only
+   * - R34
+     - The chip's notes said 13 M9 straps per net, and the derivative has
+       12; its pin table was named in no Integration notes section.
+     - low
+     - The Integration notes have a section on the derivative with its
+       straps and pin table.
+     - text only; the derivative's hand-off read-back against its pin table
+
+The reviews of the derivative's floorplan found sound: the outline (482
+rows, 264.60 x 132.30 um, 35,006.6 um2) and the column bound of 477 rows,
+the start figure of 58.95% against the target of 59.0% and the final bound
+of 62.4%, the region widths and every row piece of at least 14.04 um, every
+interface group facing only logic, two M8 pairs over each raw row, every
+register within 26.2 um of a spare of each kind, chains of 872 to 878 and
+260 flops, region densities under the placement density, and a latency
+that the floorplan does not touch.
 
 The review found no fault in the pins per edge, the macro clock-to-output into
 the capture registers, the port delays, the wires across the stores on M5 to

@@ -394,6 +394,120 @@ holds 260 ``reg_clk`` flops, 252 of the design and 8 spares. A spare flop
 that a fix uses is already scanned, and the chain keeps its length and
 inversion.
 
+Compact derivative
+------------------
+
+The compact derivative (``demosaic_compact``, release 1.5) is revision 2 of
+the 1.125 GHz grade on a smaller outline, for a chip that needs the block in
+12% less area with the same function, clock, interfaces and pin sides. It is
+laid out on all layers from revision 2's synthesis, with its own floorplan
+settings (``flow/settings_compact.tcl``, which reads the base's and changes
+only what this section derives). The scripts are those of the base, which
+find the macros and regions by query, so the derivative takes no coordinate
+from the base.
+
+Outline. The die stays twice as wide as tall and must not exceed 35,100 um2.
+The largest such die of whole core rows sets the outline, and the four-row
+core margin stays::
+
+    2H^2 <= 35,100 um2              ->  H <= 132.48 um
+    (132.48 - 2.16) / 0.27 = 482.7  ->  482 rows, H = 132.30 um
+    W = 2H = 264.60 um, 4,860 sites ->  core 262.44 x 130.14 um = 34,154.0 um2
+    die 35,006.6 um2; 483 rows would give 132.57 x 265.14 um = 35,149.6 um2
+
+The height is bounded from below by the color-difference columns: a 256x128
+(84.0 um) under a 256x64 (42.0 um), 0.528 um apart and snapped to the M4
+track grid, with the 2 um halo above them needs 128.55 um of core, or 477
+rows. The 482 rows leave a corridor of
+3.59 um above the columns, which is blocked for placement as in the base.
+
+Utilization. Revision 2's netlist holds 7,328.2 um2 of cells with every flop
+at its scan size, 165.2 um2 of taps (5,667) and 12,640.3 um2 of macros, so
+it fills the core to 58.95% at the floorplan. The derivative's start target
+is therefore 59.0% (the base's 52% cannot hold on this die), and the
+floorplan stops if the netlist fills the outline of the area goal more than
+a point away from it. The final figure is bounded as in the base, where the
+check allows three points over the start target for spares, repair and the
+clock tree, 1,169 um2 of the base's core. The same area over the
+derivative's core is 3.42 points, so the final bound is 62.4%. The base used
+1.71 points (666 um2) of its allowance in release 1.3, which would put the
+derivative near 60.9%.
+
+Regions. The stores keep their widths, because their macros and the 18.108
+um channels (macro pins, test muxes, capture registers and hold buffers) set
+them. The west strip is dropped: in the base it held only the 15 pixel input
+registers and a few frame control flops (under 1% of its rows filled at
+placement), so the raw store now stands flush with the core's west edge and
+the pixel registers sit at the west end of the band between the raw macro
+rows, which the pixel pins face. The logic width left over, 72.97 um, is
+split 51:30 between the passes as in the base.
+
+=========== =============== ====== ===========================================
+region      x (um)          width  notes
+=========== =============== ====== ===========================================
+raw store   1.08 - 87.46    86.38  band between the macro rows 46.08 um high
+                                   (43.104 to 89.184), 154 rows (41.58 um)
+first pass  87.46 - 133.40  45.94  at least 34.4 um, so that the register
+                                   group faces it alone
+cd store    133.40 - 236.49 103.10 columns flush with the south edge, corridor
+                                   of 3.59 um above them blocked
+second pass 236.49 - 263.52 27.03
+=========== =============== ====== ===========================================
+
+Pins. The groups keep their sides, layers, order and slot pitch, and the
+same rules place them on the new edges. The floorplan stops if a pin's slot
+faces a macro with its halo, or a placement blockage, that lies nearer to
+that edge than a tapped row (14 um), because the port's register and wires
+would then have to go around it. The rules give:
+
+- The pixel group spans y 63.47 to 68.84, in the middle of the band.
+- The RGB group spans y 58.86 to 73.45, in the middle of the east edge.
+- The register group spans x 95.44 to 125.39 (29.95 um) over the first pass,
+  whose placeable width runs from 89.46 to 131.40 um beside the halos, so
+  it keeps 6.0 um on either side. The group's 79 slots and the two halos
+  need 34.34 um, so the floorplan stops on a first pass under 34.4 um.
+- The die's middle (x 132.30) faces color-difference column A's halo, which
+  starts at 131.40. The control group therefore goes west, slot by slot, to
+  the nearest place that faces no macro: ``clk`` enters at x 130.00 and the
+  group spans 129.23 to 131.15.
+- The BIST pins lie under the register group's middle, and the chain pins
+  under their chains' medians, with each pin's whole slot clear of the
+  macros that reach the south edge and their halos. A chain keeps the side
+  of the control and BIST groups that it has in the base's table, so that
+  the order along every edge is the base's. Chain 6's median lies just west
+  of the moved control group, so its pins go east of the group to the first
+  free slots, in the channel east of column A.
+
+The floorplan check compares the order of the ports along every edge with
+the base's pin table.
+
+The derivative's pin table (Integration notes, section Compact derivative)
+is its contract.
+
+Power grid. Layers, widths and pitches are those of the base. With the
+base's M8 offset (5.0 um) the six pairs would cover the lower 116.4 um and
+leave 13.74 um of core above the top pair, over the north raw row where the
+base's drop is worst, against 4.20 um below the bottom pair. The derivative
+centres its six M8 pairs on the core's height instead: the pairs span
+(6 - 1) x 21.6 + 4.2 = 112.2 um, so the margin is 8.97 um at either end, the
+VSS straps are centred at 10.85 + 21.6k um and the VDD straps 2.6 um above
+them. Both raw rows are then reached alike, each with two pairs over it
+(10.05 to 14.25 and 31.65 to 35.85 um in the south row, 96.45 to 100.65 and
+118.05 to 122.25 um in the north row), and the floorplan stops if a raw row
+has no M8 strap of either net over it. M9 keeps the base's offset and gives
+12 straps per net.
+
+Trial. Before the outline was written down, revision 2's netlist was placed
+and globally routed on it and then taken to a routed layout and a whole
+sign-off (run compact-1). At placement the worst setup slack was +41.9 ps
+at SS with no failing endpoint, the first global route was short of 12,679
+tracks on 6,270 gcell edges and had no overflow after three more
+iterations, and the logic regions were filled to 19.7 to 53.6% of their
+rows (the color-difference channels the most). The sign-off's static drop
+on the routed trial layout was 1.215% on VDD and 1.347% on VSS, worst at
+raw bank 2's 256x32 macro in the south row, against 1.386% and 1.474% in
+revision 2 of the base.
+
 What the chip must keep
 -----------------------
 
@@ -402,7 +516,8 @@ correction on the west and color correction on the east. The pixel and RGB
 budgets count on that abutment.
 
 - The LEF blocks M1 to M9 over the whole outline, so chip wires go around.
-- The chip mesh must join the 13 M9 straps of each net.
+- The chip mesh must join the 13 M9 straps of each net (12 in the compact
+  derivative).
 - Instances stacked in a column need a routing channel between them for the
   register port and the test pins.
 - Outline, pin edges, pin layers and pin positions are fixed. The pin table
