@@ -20,10 +20,11 @@ THREADS ?= 4
 GRADES      := demosaic demosaic_1250
 ECO_LEVELS  := $(addsuffix _eco1,$(GRADES))
 DERIVATIVES := demosaic_compact
-LEVELS      := $(GRADES) $(ECO_LEVELS) $(DERIVATIVES)
+ALL_LEVELS  := $(GRADES) $(ECO_LEVELS) $(DERIVATIVES)
+LEVELS      ?= $(ALL_LEVELS)
 GRADE       ?= demosaic
-ifeq ($(filter $(GRADE),$(LEVELS)),)
-$(error GRADE is '$(GRADE)', not one of $(LEVELS))
+ifeq ($(filter $(GRADE),$(ALL_LEVELS)),)
+$(error GRADE is '$(GRADE)', not one of $(ALL_LEVELS))
 endif
 export GRADE
 BASE_GRADE := $(patsubst %_compact,%,$(patsubst %_eco1,%,$(GRADE)))
@@ -123,11 +124,14 @@ ci-grade-% ci-layout-%:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 2
 
+BASE_LAYOUTS  := $(sort $(filter $(GRADES),$(LEVELS) $(patsubst %_eco1,%,$(LEVELS))))
+LATER_LAYOUTS := $(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS))
+
 .PHONY: layouts signoff-level
 layouts:
 	$(if $(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS)),$(MAKE) --no-print-directory eco-src)
-	$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(sort $(filter $(GRADES),$(LEVELS) $(patsubst %_eco1,%,$(LEVELS)))))
-	$(MAKE) --no-print-directory -j 3 $(addprefix layout-,$(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS)))
+	$(if $(BASE_LAYOUTS),$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(BASE_LAYOUTS)))
+	$(if $(LATER_LAYOUTS),$(MAKE) --no-print-directory -j 3 $(addprefix layout-,$(LATER_LAYOUTS)))
 
 # The bases run side by side on two sets of cores, then the ECO levels on
 # the first set beside the derivative on the second.
