@@ -91,6 +91,39 @@ The LEF, the pin table and the port budgets are those of revision 1. The
 timing views and the SPEF are new, because the touched nets and the
 reset paths changed.
 
+Compact derivative
+------------------
+
+The compact derivative (level ``demosaic_compact``, release 1.5) is revision
+2 of the 1.125 GHz grade on a smaller outline, for a chip slot 12% smaller
+than the base's. It is its own layout, made on all layers from revision 2's
+RTL, and its views are written to ``build/demosaic_compact/handoff/`` with
+the same file names as every other level's.
+
+The same as revision 2 of the 1.125 GHz grade:
+
+- the function, the ID (0x444D5302), the register map and the outcome of
+  every access, and the 8-cycle ``rst_n`` minimum
+- ``clk`` at 889 ps, ``reg_clk`` at 4.0 ns, shift at 5.0 ns, the port
+  budgets, the latency of 36 cycles and the modes and their constraints
+- the pin sides and layers, the order of the ports along every edge and
+  the slot pitch of 0.384 um, 12 scan chains and the MBIST status map
+
+What differs:
+
+- The die is 264.60 x 132.30 um (35,006.6 um2) against 282.42 x 141.21 um,
+  so the LEF has a new size and the chip's slot, its abutment and its mesh
+  follow it. The M9 supply straps are 12 per net, at the base's x positions.
+- Every pin has a new position, given in the table below. On the west and
+  east edges the groups stay centred on the band and on the core's middle,
+  on the north edge on the first pass, and on the south edge ``clk`` enters
+  at x 130.00 um, 2.3 um west of the die's middle. A neighbor must mirror
+  the derivative's pixel and RGB groups, not the base's.
+- The timing views, the SPEF, the scan chains (cut from the derivative's
+  placement) and the spare map are the derivative's own.
+
+.. include:: pin_table_compact.rst
+
 Views
 -----
 

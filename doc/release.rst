@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative, ``demosaic_compact``: revision 2
+of the 1.125 GHz grade (ID 0x444D5302, 8-cycle ``rst_n``) laid out on all
+layers on a 264.60 x 132.30 um die (35,006.6 um2), 12% under the base's
+39,881 um2, for a chip that needs the block in less area with the same
+function, clock, interfaces and pin sides. The four levels of release 1.4
+are unchanged, and make rebuilds their layouts byte for byte. The release
+commit and the runs that signed off all five levels are named in the
+README.
+
+What the derivative changes, and why:
+
+- The outline is the largest 2:1 die of whole rows within 35,100 um2 (482
+  rows), and its start utilization target is its own, 59.0%, with a final
+  bound of 62.4% (R24). The Floorplan note derives both.
+- The west strip is dropped, so the raw store stands flush with the core's
+  west edge and the pixel input registers sit at the west end of the band
+  between the raw macro rows (R23). The channels and the stores keep their
+  widths, and the passes keep 72.97 um between them.
+- The pins keep their sides, layers, slot pitch and order. The control
+  group (``clk``, ``rst_n``, ``test_mode``, ``scan_en``) enters 2.3 um west
+  of the die's middle, because the middle faces a color-difference column
+  (R25), and chain 6's pins lie east of the group, in the channel beside
+  that column, to keep the base's order (R29). The derivative has its own
+  pin table.
+- The M8 pairs are centred on the core's height, so both raw macro rows are
+  reached alike (R26, R31). M9 gives 12 supply straps per net.
+- The floorplan stops on a pin that faces a macro, its halo or a blocked
+  area, on a first pass under 34.4 um and on a raw macro row without an M8
+  strap, and the floorplan check holds the start and final utilization and
+  the pin order along every edge to the base's table.
+
+Every level of release 1.4 keeps its views. For the derivative the GDS, the
+LEF (new size and pins), the netlist, SPEF, Liberty and SDC views, the scan
+and MBIST maps and the spare map are new (Integration notes, section Compact
+derivative).
+
 Release 1.4
 -----------
 
