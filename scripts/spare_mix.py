@@ -10,11 +10,15 @@ options = parser.parse_args()
 # PLANNED CLUSTER
 # The flow's settings give each kind with its cell and count. The two drives
 # of inverter and buffer count as one kind here.
-settings = open(options.settings).read()
-match = re.search(r"set SPARE_CLUSTER \{(.*?)\}", settings, re.S)
-if not match:
+# A settings file may source another, and the last setting stands.
+def settings_text(path):
+    return re.sub(r"^\s*source\s+(\S+)\s*$", lambda line: settings_text(line.group(1)), open(path).read(), flags=re.M)
+
+
+matches = re.findall(r"set SPARE_CLUSTER \{(.*?)\}", settings_text(options.settings), re.S)
+if not matches:
     raise SystemExit("no SPARE_CLUSTER in %s" % options.settings)
-fields = match.group(1).split()
+fields = matches[-1].split()
 planned = collections.Counter()
 for kind, cell, count in zip(fields[0::3], fields[1::3], fields[2::3]):
     planned[kind.split("_x")[0]] += int(count)
