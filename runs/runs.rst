@@ -228,3 +228,23 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck, each level
      - 39,881 (die), unchanged cells
      - release-5
+   * - compact-1
+     - 5f51127
+     - trial placement and global route of the derivative, then routed and signed off
+     - +41.9 (placement); +34.2 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 12,679 first route, 0 after 3 iterations
+     - 0 router, 0 deck
+     - 35,006.6 (die)
+     - compact-1
+   * - release-6
+     - f8b0670
+     - the derivative from a clean checkout to GDS, ``--record`` SIGNOFF PASS, own checks pass; the four released levels rebuilt byte-equal
+     - +35.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 35,006.6 (die)
+     - release-6

@@ -47,6 +47,22 @@ demosaic_1250_eco1,setup_slack_ns,0.026693
 demosaic_1250_eco1,synth_cells,43925
 demosaic_1250_eco1,timed_endpoints,73212
 demosaic_1250_eco1,wire_length_um,381611
+demosaic_compact,bench_latency_cycles,36
+demosaic_compact,bench_mbist_cycles,2645
+demosaic_compact,bench_pixels_per_kcycle,1000
+demosaic_compact,cell_area_um2,8119.38
+demosaic_compact,core_area_um2,34153.9
+demosaic_compact,die_area_um2,35006.6
+demosaic_compact,excepted_endpoints,582
+demosaic_compact,exceptions,12
+demosaic_compact,hold_slack_ns,0.008665
+demosaic_compact,max_delays_ns,9.889
+demosaic_compact,period_ns,0.889
+demosaic_compact,power_mw,105.707
+demosaic_compact,setup_slack_ns,0.035179
+demosaic_compact,synth_cells,43360
+demosaic_compact,timed_endpoints,73180
+demosaic_compact,wire_length_um,386734
 demosaic_eco1,bench_latency_cycles,36
 demosaic_eco1,bench_mbist_cycles,2645
 demosaic_eco1,bench_pixels_per_kcycle,1000
