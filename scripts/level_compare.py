@@ -83,14 +83,14 @@ for mode in ("func", "mbist", "shift"):
             key = "%s_slack_%s_%s_ns" % (kind, mode, corner)
             both("%s %s %s (ps)" % (kind, mode, corner), lambda level: ps(level.figures[key]))
 for name, label in (("setup/func/SS", "worst setup path, func SS"), ("hold/func/FF", "worst hold path, func FF"),
-                    ("input_setup/func/SS", "ports, worst input setup, SS"), ("output_setup/func/SS", "ports, worst output setup, SS"),
-                    ("input_hold/func/FF", "ports, worst input hold, FF"), ("output_hold/func/FF", "ports, worst output hold, FF")):
+                    ("output_setup/func/SS", "ports, worst output setup, SS"), ("output_hold/func/FF", "ports, worst output hold, FF")):
     both(label, lambda level: level.item("slack", name))
 for index, mode in enumerate(("func", "mbist")):
     both("macro paths, %s SS" % mode, lambda level: " ".join(level.macro_paths[index].split()[1:]))
 both("worst path class, func SS", lambda level: re.sub(r"\s+", " ", find(r"^start unit.*\n(.+)$", level.classes, level.classes_path)).strip())
 both("port skew (ps)", lambda level: "%.1f" % (level.figures["port_skew_ns"] * 1000))
-both("clock skew, flow report (ps)", lambda level: find(r"^\s*(\S+) setup skew", level.final, level.final_path))
+both("clock skew, sign-off (ps)", lambda level: "%.1f" % (level.figures["clock_skew_ns"] * 1000))
+both("clock skew, worst setup pair of the flow's report (ps)", lambda level: find(r"^\s*(\S+) setup skew", level.final, level.final_path))
 both("clock latency, sign-off (ps)", lambda level: "%.1f" % (level.figures["clock_latency_ns"] * 1000))
 
 # ROUTING, POWER AND GRID
@@ -106,9 +106,9 @@ for net in ("VDD", "VSS"):
 
 # SPARES AND CHAINS
 both("spares", lambda level: find(r"^spares: (\d+ clusters, \d+ cells)", level.check, level.check_path))
-both("farthest register from a spare NOR2 (um)", lambda level: find(r"^farthest register from a spare nor2: (\S+)", level.check, level.check_path))
+both("farthest register from a spare NOR2 (um)", lambda level: find(r"^farthest register from a (?:free )?spare nor2: (\S+)", level.check, level.check_path))
 both("farthest register from a spare of any kind (um)", lambda level: "%.1f" % max(
-    float(value) for value in re.findall(r"^farthest (?:clk |reg_clk )?register from a spare \w+: (\S+)", level.check, re.M)))
+    float(value) for value in re.findall(r"^farthest (?:clk |reg_clk )?register from a (?:free )?spare \w+: (\S+)", level.check, re.M)))
 both("chains (flops)", lambda level: ", ".join(re.findall(r"^chain \d+: (\d+) flops", level.check, re.M)))
 both("sign-off verdict", lambda level: level.report["verdict"])
 
