@@ -91,6 +91,14 @@ both("worst path class, func SS", lambda level: re.sub(r"\s+", " ", find(r"^star
 both("port skew (ps)", lambda level: "%.1f" % (level.figures["port_skew_ns"] * 1000))
 both("clock skew, sign-off (ps)", lambda level: "%.1f" % (level.figures["clock_skew_ns"] * 1000))
 both("clock skew, worst setup pair of the flow's report (ps)", lambda level: find(r"^\s*(\S+) setup skew", level.final, level.final_path))
+def insertion(level):
+    match = re.search(r"^Clock clk\nrise -> rise\n(?:.*\n)*?\s*(\S+)\s+(\S+) latency$", level.final, re.M)
+    if not match:
+        fail("%s: no latency of clk" % level.final_path)
+    return "%s, %s" % match.groups()
+
+
+both("clk insertion delay, flow's report (min, max ps)", insertion)
 both("clock latency, sign-off (ps)", lambda level: "%.1f" % (level.figures["clock_latency_ns"] * 1000))
 
 # ROUTING, POWER AND GRID
