@@ -80,5 +80,95 @@ follows the file.
 Release run
 -----------
 
-Pending: ``make signoff SIGNOFF_ARGS=--release`` of all five levels at the
-release commit, in the same checkout.
+The same checkout was pulled forward to commit c3e11d8, which adds the
+derivative's row of runs/signoff.csv, the records and the documents and
+changes no stage input, with the locked limits beside it, and ``make
+signoff SIGNOFF_ARGS=--release`` was run. The layouts of all five levels
+were taken as built (no stage ran again), and each level's whole sign-off
+and own checks ran, two levels at a time, in about two hours::
+
+    SIGNOFF PASS demosaic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_1250: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_1250_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS demosaic_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    own checks passed: check-floorplan-final check-mbist check-shift-constraints scan-sim-final reset-sim bench-grade handoff-readback
+
+The own checks passed at each of the five levels. The record check
+compared every level with runs/signoff.csv: the derivative with the row
+that the record run above wrote, the four released levels with their rows
+of run release-5, since their layouts are byte-equal to that run's.
+
+Before and after
+----------------
+
+Revision 2 of the 1.125 GHz grade against the derivative, both from the
+release run (``scripts/level_compare.py``). The base's start utilization,
+first route and wire figures are those of the layout that the ECO level
+edits. The derivative's first route is that of its final placement (run
+compact-1's trial placement was short of 12,679 tracks).
+
+.. Written by scripts/level_compare.py from the sign-off reports and the flow's reports.
+
+====================================================== ======================================================================================= ========================================================================================================================
+figure                                                 demosaic_eco1                                                                           demosaic_compact
+====================================================== ======================================================================================= ========================================================================================================================
+die (um), area (um2)                                   282.42 x 141.21, 39880.5                                                                264.60 x 132.30, 35006.6
+core (um), area (um2)                                  280.26 x 139.05, 38970.2                                                                262.44 x 130.14, 34153.9
+start utilization (floorplan, %)                       51.74                                                                                   58.95
+final utilization (%)                                  53.45                                                                                   61.27
+placed cells                                           50,360                                                                                  51,767
+SLVT share                                             8.5%                                                                                    7.8%
+setup func SS (ps)                                     +42.6                                                                                   +35.2
+hold func SS (ps)                                      +25.1                                                                                   +27.4
+setup func TT (ps)                                     +275.0                                                                                  +280.1
+hold func TT (ps)                                      +15.7                                                                                   +16.2
+setup func FF (ps)                                     +389.3                                                                                  +404.5
+hold func FF (ps)                                      +8.8                                                                                    +8.7
+setup mbist SS (ps)                                    +42.6                                                                                   +35.2
+hold mbist SS (ps)                                     +25.1                                                                                   +27.4
+setup mbist TT (ps)                                    +275.0                                                                                  +280.1
+hold mbist TT (ps)                                     +15.7                                                                                   +16.2
+setup mbist FF (ps)                                    +389.3                                                                                  +404.5
+hold mbist FF (ps)                                     +8.8                                                                                    +8.7
+setup shift SS (ps)                                    +1835.3                                                                                 +1891.8
+hold shift SS (ps)                                     +25.1                                                                                   +27.4
+setup shift TT (ps)                                    +2009.0                                                                                 +2046.3
+hold shift TT (ps)                                     +15.7                                                                                   +16.2
+setup shift FF (ps)                                    +2104.0                                                                                 +2132.0
+hold shift FF (ps)                                     +8.8                                                                                    +8.7
+worst setup path, func SS                              0.042551 ns, u_refine.u_norm.r1[3]$_DFF_P_/QN to u_refine.other_low_8[33]$_DFF_P_/D     0.035179 ns, u_raw_window.win[144]$_DFF_P_/QN to u_first_pass.g_direction[6].u_green_direction.candidate_1[12]$_DFF_P_/D
+worst hold path, func FF                               0.008768 ns, u_refine.width_q[6][5]$_DFF_P_/QN to u_refine.width_q[5][8]$_DFF_P_/SI     0.008665 ns, u_first_pass.product_low_4[2][6]$_DFF_P_/QN to u_first_pass.product_low_4[1][7]$_DFF_P_/SI
+ports, worst output setup, SS                          0.38104 ns, transport_data[2][31]$_DFF_P_/QN to rgb_data[31]                            0.37989 ns, transport_data[2][35]$_DFF_P_/QN to rgb_data[35]
+ports, worst output hold, FF                           0.044355 ns, transport_data[2][10]$_DFF_P_/QN to rgb_data[10]                           0.044114 ns, transport_data[2][13]$_DFF_P_/QN to rgb_data[13]
+macro paths, func SS                                   into macros 108.7 from macros 553.3 whole design 42.0                                   into macros 99.3 from macros 553.7 whole design 34.7
+macro paths, mbist SS                                  into macros 241.4 from macros 553.3 whole design 42.0                                   into macros 236.8 from macros 553.7 whole design 34.7
+worst path class, func SS                              u_refine.u_norm -> u_refine.u_norm 28 42.0 0.0 20 0.6%                                  u_raw_window -> u_first_pass.g_direction[*] 228 34.7 0.0 22 0.7%
+port skew (ps)                                         23.2                                                                                    14.1
+clock skew, sign-off (ps)                              34.2                                                                                    25.0
+clock skew, worst setup pair of the flow's report (ps) 133.7                                                                                   133.6
+clk insertion delay, flow's report (min, max ps)       93.1, 225.1                                                                             92.2, 214.6
+clock latency, sign-off (ps)                           184.9                                                                                   185.1
+first route overflow (tracks on edges)                 9146 on 4533                                                                            14091 on 5669
+wire length (um)                                       370,581                                                                                 386,734
+vias                                                   499,329                                                                                 513,122
+DRC violations                                         0                                                                                       0
+router violations                                      0                                                                                       0
+power (mW)                                             105.30                                                                                  105.71
+IR drop VDD                                            1.386 %, 9.7 mV at u_raw_store.g_bank[0].u_bank.u_ram_narrow.u_macro (56.196, 119.232)  1.3419 %, 9.39 mV at clkbuf_4_10__f_clk (216.81, 92.07)
+IR drop VSS                                            1.474 %, 10.3 mV at u_raw_store.g_bank[0].u_bank.u_ram_narrow.u_macro (56.196, 118.848) 1.3756 %, 9.63 mV at clkbuf_4_10__f_clk (216.81, 92.34)
+spares                                                 53 clusters, 909 cells                                                                  48 clusters, 824 cells
+farthest register from a spare NOR2 (um)               46.3                                                                                    24.5
+farthest register from a spare of any kind (um)        47.6                                                                                    25.9
+chains (flops)                                         878, 878, 878, 878, 878, 878, 878, 878, 878, 878, 876, 260                              878, 878, 878, 878, 878, 878, 878, 878, 878, 878, 872, 260
+sign-off verdict                                       PASS                                                                                    PASS
+====================================================== ======================================================================================= ========================================================================================================================
+
+The derivative loses 7.4 ps of setup to revision 2 of the base, on the raw
+window's paths into the direction units (cell delay, 0.7% wire), and keeps
+hold, port budgets, the macro paths and the drop within the limits. Its
+first route is short of 54% more tracks before the router's iterations
+clear it, and its wires are 4% longer, because the same cells lie on less
+area, more of them in the second pass and the raw channels. The spares keep every register
+within 25.9 um of a free spare of each kind, where ECO 1 used the ones near
+the ``rst_n`` synchronizer in revision 2 of the base.

@@ -240,7 +240,7 @@ left empty where the run stopped earlier.
      - compact-1
    * - release-6
      - f8b0670
-     - the derivative from a clean checkout to GDS, ``--record`` SIGNOFF PASS, own checks pass; the four released levels rebuilt byte-equal
+     - the derivative from a clean checkout to GDS, ``--record`` SIGNOFF PASS, own checks pass; the four released levels rebuilt byte-equal; ``--release`` at c3e11d8 SIGNOFF PASS at all five levels, own checks pass
      - +35.2
      - 0
      - +8.7 (FF)
