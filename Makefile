@@ -66,6 +66,8 @@ include scripts/checks.mk
 include scripts/signoff.mk
 -include tests/cases.mk
 include tests/d4.mk
+include scripts/directions.mk
+include scripts/mutants.mk
 
 .PHONY: all model-test bench early check-floorplan ci signoff clean
 

@@ -60,7 +60,12 @@ readback_libs = $(foreach vt,LVT SLVT,\
 
 READBACK_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
 
-handoff-readback: $(READBACK_DIR)/layout.txt $(READBACK_DIR)/spares.txt $(READBACK_DIR)/table.txt
+# The timing views against the netlist, the scan and MBIST maps against the
+# netlist, and the abstract in the router each add their reports here.
+READBACK_REPORTS :=
+include scripts/readback_timing.mk scripts/readback_maps.mk scripts/readback_access.mk
+
+handoff-readback: $(READBACK_DIR)/layout.txt $(READBACK_DIR)/spares.txt $(READBACK_DIR)/table.txt $(READBACK_REPORTS)
 	@grep -h '^readback' $(READBACK_DIR)/*.log
 
 $(READBACK_DIR)/layout.txt: $(READBACK_FROM)/demosaic.lef $(READBACK_FROM)/demosaic.gds $(READBACK_FROM)/demosaic.v $(PIN_TABLE) \
