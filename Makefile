@@ -93,17 +93,23 @@ early: $(BUILD)/flow/place.def
 check-floorplan: $(BUILD)/flow/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings $(FLOW_SETTINGS) --pin-table $(PIN_TABLE) --floorplan-def $(BUILD)/flow/floorplan.def$(if $(PIN_ORDER), --pin-order $(PIN_ORDER))
 
-# The test command. The bench, the lock comparison (inside the bench run),
-# the bench at DIRECTIONS of 4 to 7 and the 1.125 GHz grade's checks come first. Then the 1.25 GHz grade is
-# synthesized, placed and checked the same way, with its bench runs repeated
-# at its own clk period, beside the compact derivative, which is synthesized
-# from revision 2's patched RTL, placed on its own outline and checked the
-# same way but for the bench. Last, the patched bench of revision 2 runs on
+# The test command. The citations, the bench, the lock comparison (inside
+# the bench run), the bench at DIRECTIONS of 4 to 7 and the 1.125 GHz grade's
+# checks come first. Then the 1.25 GHz grade is synthesized, placed and
+# checked the same way, with its bench runs repeated at its own clk period,
+# beside the compact derivative, which is synthesized from revision 2's
+# patched RTL, placed on its own outline and checked the same way but for the
+# bench. Last, the patched bench of revision 2 runs on
 # its patched RTL at 889 ps and at 800 ps.
-ci: model-test bench bench-d4 bench-directions ci-grade
+ci: model-test check-citations bench bench-d4 bench-directions ci-grade
 	$(MAKE) --no-print-directory -j 2 ci-grade-demosaic_1250 ci-layout-demosaic_compact
 	$(MAKE) --no-print-directory eco-bench GRADE=demosaic_eco1
 	$(MAKE) --no-print-directory bench-grade GRADE=demosaic_1250_eco1
+
+# Every citation of a document's section must name a section that it has.
+.PHONY: check-citations
+check-citations:
+	python3 scripts/check_citations.py
 
 # A level's placement, its early sign-off, the equivalence of its placed
 # netlist and its floorplan, pin table, chain, spare and memory test path

@@ -284,7 +284,7 @@ their plusargs (``test=NAME``).
        build folder and sign-off configuration, from the same RTL, outline
        and pin plan. Synthesis at 800 ps and the flow's repair (sizing,
        buffering, Vt swap) closed it, with SLVT on 15.8% of the placed cells;
-       no RTL change and no useful skew were needed (Floorplan note, section
+       no RTL change and no useful skew were needed (Specification, section
        The 1.25 GHz grade).
      - runs grade1250-1 (where it stood) and closure-3 (sign-off of both
        grades from one clean checkout)
@@ -314,8 +314,8 @@ their plusargs (``test=NAME``).
      - Spare flops take their region's clock (``clk``, and ``reg_clk`` at the
        register block) and ``scan_en`` with D tied low, and are stitched into
        that clock's chains before the chains are cut. The chains hold 870 to
-       879 flops of 1,100, and chain 11 holds only ``reg_clk`` flops (Floorplan
-       note, section Spare cells).
+       879 flops of 1,100, and chain 11 holds only ``reg_clk`` flops
+       (Specification, section Spare cells).
      - the floorplan check, scan map and shift simulation, which count the
        spare flops, in runs closure-4 and release-4 (both grades)
    * - R14
@@ -428,8 +428,8 @@ their plusargs (``test=NAME``).
        55% window would fail a final figure near 61%.
      - medium
      - The derivative's start target is its own, 59.0%, derived in the
-       Floorplan note, held within a point, and the final figure is held
-       under 62.4%.
+       specification (section Compact derivative), held within a point,
+       and the final figure is held under 62.4%.
      - the derivative's floorplan check, seen failing on an outline 1.2
        points off (run compact-1)
    * - R25

@@ -10,9 +10,10 @@ macros, March C- memory BIST and 12 scan chains.
 
 The function, the registers and the outcome of every access are in the
 Demosaic engine specification and the Interface specification. The outline,
-the pins, the power grid and what the chip must keep around each instance
-are in the Floorplan note. These notes give what the chip team needs to
-connect, time and test the three instances.
+the pins and the power grid are in the Floorplan note and the Compact
+floorplan note, and what the chip must keep around each instance is in the
+specification (section What the chip must keep). These notes give what the
+chip team needs to connect, time and test the three instances.
 
 Speed grades
 ------------
@@ -191,6 +192,17 @@ unmatched object and any missing arc.
   block's clocks, drivers and loads and propagated clocks. Its pins and
   conditions must equal the netlist ports and the corner's libraries, and
   every port that the netlist times must have an arc of the same side.
+- The router reads the LEF with the kit's technology LEF in a pin-access
+  trial. A top generated into the read-back folder holds the block, fixed,
+  in the middle of a die with 20 um of margin on every side, and one die pin
+  for each signal pin on the same edge and layer at the same place along
+  the edge, with one net per pair. The supply pins get no net. The tracks
+  continue the block's own grid across the margin. After global and
+  detailed routing, a pin counts as reached when a wire on the pin's layer
+  overlaps its shape and the net's wires join it to its die pin. The global
+  router must finish without overflow, the detailed router's report must
+  hold no violation, and no routed shape may lie inside the outline except
+  on the net's own pin shape.
 
 In closure-4 every session passes for both grades:
 
@@ -210,11 +222,32 @@ spare cell map               909 spares in 53 clusters (1.125 GHz) and 943 in 55
                              its place in the scan order
 ============================ =====================================================
 
+The pin-access trial came after closure-4. We ran it on the release 1.5
+views of every level, each level on its own LEF. The LEFs of the two grades
+and their revision 2 levels are byte-equal, and the compact derivative has
+its own. Every route is one straight wire of about 20 um on the pin's layer,
+with no via.
+
+====================== ============ ============ ========== ======== ===============
+level                  LEF          pins reached violations overflow wire in outline
+====================== ============ ============ ========== ======== ===============
+``demosaic``           base outline 161 of 161   0          none     none
+``demosaic_1250``      base outline 161 of 161   0          none     none
+``demosaic_eco1``      base outline 161 of 161   0          none     none
+``demosaic_1250_eco1`` base outline 161 of 161   0          none     none
+``demosaic_compact``   compact      161 of 161   0          none     none
+====================== ============ ============ ========== ======== ===============
+
+The trial failed as it should on a copy of the LEF with ``pix_data[0]``
+moved 2 um into the outline, under the obstruction. The global router
+overflowed there, and the detailed router left one short on M6 with its wire
+running 2 um into the block.
+
 Pins
 ----
 
 Every signal port has a fixed place, set by the layout's pin plan and
-derived in the Floorplan note (section Pins). The table below is the
+derived in the specification (section Pins). The table below is the
 abutment contract: x and y are the center of the pin shape from the
 block's lower-left corner, in um. Each group is in slot order from the
 lower-left end of its edge, at a slot pitch of 0.384 um. A neighbor that
@@ -366,7 +399,7 @@ shift  FF     +2,082.0       +8.2          +2,082.9       +7.5
 
 The scan outputs' clock-to-output in the shift views is at most 542.4 ps at
 SS. The SRAM paths of this grade keep less margin for the SRAMs' own SS
-behavior than those of the 1.125 GHz grade (Floorplan note, section The
+behavior than those of the 1.125 GHz grade (Specification, section The
 1.25 GHz grade).
 
 Clocks and resets
@@ -511,7 +544,7 @@ fixed mix of gates and scan flops taken from the cell mix of the control
 logic. The clusters are spread over every standard-cell region (the west
 strip, the band between the raw store's macro rows, the channels between
 the macros, the first pass and the second pass), so that every register has
-a spare of each kind nearby. The Floorplan note (section Spare cells) gives
+a spare of each kind nearby. The specification (section Spare cells) gives
 the rule and the distance. The two grades are separate layouts, so each has
 its own clusters and its own map.
 
@@ -627,6 +660,9 @@ macro, the power and every drop figure are therefore estimates.
 What is not verified
 --------------------
 
+No check reports any of the items below as failing. They are what we did
+not verify, and the margins and limits that we know of.
+
 - The timing views were not compared with a flat run of the block inside a
   chip. They leave out exceptions given with ``-to`` or ``-through``, which
   the constraints use only between the block's own registers.
@@ -640,8 +676,80 @@ What is not verified
 - ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
   pins and extracted no device, and the LVS netlist was not run against the
   GDS outside it.
-- The DRC deck judged 87 of the die's 435 windows.
-- The abstract blocks M9 over the whole outline around the supply pins. It
-  was not read by a chip router.
+- The DRC deck judges a sample of the die's 10 um windows, 87 of 435.
+- The abstract blocks every layer over the whole outline, M9 around the
+  supply pins included. The router read it only in the pin-access trial of
+  the read-back, with the block alone on its die and each signal wire
+  running straight in from a die pin that faces its pin. Access through a
+  crowded channel, or by a wire that arrives on another layer, was not
+  tried.
+- The trial gives the supply pins no net, so the chip grid's connection to
+  the M9 straps was not routed.
 - No neighbor LEF was available, so the abutment of the pixel and RGB pins
-  with defect correction and color correction was not checked.
+  with defect correction and color correction was not checked. The pin
+  table is the contract that the neighbors must mirror.
+- A chip that times the block flat in shift must not hold ``test_mode`` at
+  the block's clock gates, or the open timer leaves their registers
+  unclocked (section Shift constraints and the clock gates).
+- The SRAM views are typical-only and their powers are given figures, so the
+  slack on SRAM paths and the IR drop are estimates (section Estimates). At
+  800 ps the functional paths into the SRAMs keep +78.6 ps in release 1.3
+  (9.8% of the period, against 12.2% at 889 ps, run closure-4) for the
+  SRAMs' real SS behavior, which no view here models (Specification,
+  section The 1.25 GHz grade). The share of the 2% drop left to this block
+  in the chip is not agreed yet.
+- Hold at FF is +8.8 ps in the 1.125 GHz grade, +8.2 ps in the 1.25 GHz
+  grade and +8.7 ps in the compact derivative, under the 10 ps that the
+  hold repair aims at.
+- With the spares the SLVT share rose from 4.7% to 8.5% and from 15.8% to
+  18.2% (limit 35%), because the repair took other sizing choices on the
+  changed placement. The flow was not changed to win it back (run
+  closure-4).
+- The sign-off runs the bench at 889 ps for both grades, because the design
+  description names that period. For the 1.25 GHz grade the own check
+  ``bench-grade`` runs all 12 bench runs again at 800 ps, in RTL simulation,
+  and its power runs the workload at 800 ps. In revision 1 its core reset
+  minimum of 24 cycles holds at 800 ps with no margin, and revision 2 keeps
+  a margin of 3 cycles (Interface specification, section Resets).
+- The reset-path slack of the run records comes from our own timer session
+  with the sign-off's SS extraction but without its 5% OCV derate. The
+  sign-off's slack check covers those paths with the derate.
+- A framing event sampled fewer than 16 ``reg_clk`` cycles (72 ``clk``
+  cycles at 889 ps, 80 at 800 ps) before ``rst_n`` falls may be lost from
+  STATUS, which the specification allows (Interface specification, section
+  Core reset alone, and row S8 of the design review).
+- The order of a W1C write and a new event on the same ``reg_clk`` edge is
+  not visible at the ports, so a W1C that beats the event is not caught.
+- The revision 2 bench's R15 COMMIT case allows up to 8 ``reg_clk`` edges
+  for the acknowledge, because a COMMIT may wait for the previous set, and
+  proves the outcome by the first frame's set.
+- ``DIRECTIONS`` of 5, 6 and 7 are not run at the top level.
+- Two mutants survive, within the limits. Both were shown equivalent in
+  function by co-simulation on revision 1 (Verification note, section
+  Mutants). On revision 2 the same two survive and were not co-simulated
+  again.
+- After ECO 1 the spares near the ``rst_n`` synchronizer are partly used.
+  The farthest register from a free spare NOR2 or AOI21 is 46.7 um in the
+  1.125 GHz grade, over the 30 um of the spare plan, which the floorplan
+  check reports without judging at an ECO level.
+- The spare plan's bound is measured from every register, not from every
+  gate, and the spare flops' shift paths are covered by the scan shift
+  simulation only. A spare flop's capture of its tied D is not simulated.
+- The ECO stage's cell-count guard was seen to fail on a hand-added cell,
+  but the sign-off's frozen check was not given a bad layout.
+- The compact derivative's floorplan stop on a raw macro row without an M8
+  strap was not seen failing, because no setting of the derivative moves
+  the mesh off those rows. Its other stops and the floorplan check's new
+  bars were each seen failing once (run compact-1).
+- The derivative's trial static drop before routing came from the flow's
+  own analysis at one input activity, read only against the same run on
+  the base. The figure against the 2% limit is the sign-off's on the routed
+  layout.
+- The record run of release 1.5 signed off the derivative alone, in a
+  checkout with no locked limits beside it, so its lock check was not
+  applicable there. The four released levels' records stand from run
+  release-5, and the release run, which compared the lock, compared their
+  byte-equal layouts with those records.
+- Chain 6's pins in the derivative lie 22 um east of its median, beside
+  color-difference column A, to keep the base's pin order, so its end
+  wires are longer than the other chains'.

@@ -9,15 +9,26 @@ of the 1.125 GHz grade (ID 0x444D5302, 8-cycle ``rst_n``) laid out on all
 layers on a 264.60 x 132.30 um die (35,006.6 um2), 12% under the base's
 39,881 um2, for a chip that needs the block in less area with the same
 function, clock, interfaces and pin sides. The four levels of release 1.4
-are unchanged, and make rebuilds their layouts byte for byte. The release
-commit and the runs that signed off all five levels are named in the
-README.
+are unchanged, and make rebuilds their layouts byte for byte.
+
+The release commit is c3e11d8 (tag ``release-1.5``), and run release-6
+signed off all five levels. In one clean checkout, ``make signoff
+LEVELS=demosaic_compact SIGNOFF_ARGS=--record`` at commit f8b0670 built the
+derivative and gave SIGNOFF PASS with every own check passing, and ``make
+layouts`` rebuilt the other four levels with final DEFs byte for byte equal
+to release 1.4's. ``make signoff SIGNOFF_ARGS=--release`` at commit c3e11d8,
+in the same checkout, then gave SIGNOFF PASS at all five levels with every
+own check passing. ``.ci/run`` passed on aa75555 (the commits from there to
+c3e11d8 add only run records, runs/signoff.csv and the README) and on
+def4455. The commits after c3e11d8 up to 28b9974 change only run records,
+the README and the record generator ``scripts/level_compare.py``.
 
 What the derivative changes, and why:
 
 - The outline is the largest 2:1 die of whole rows within 35,100 um2 (482
   rows), and its start utilization target is its own, 59.0%, with a final
-  bound of 62.4% (R24). The Floorplan note derives both.
+  bound of 62.4% (R24). The specification (section Compact derivative)
+  derives both.
 - The west strip is dropped, so the raw store stands flush with the core's
   west edge and the pixel input registers sit at the west end of the band
   between the raw macro rows (R23). The channels and the stores keep their
@@ -34,6 +45,8 @@ What the derivative changes, and why:
   area, on a first pass under 34.4 um and on a raw macro row without an M8
   strap, and the floorplan check holds the start and final utilization and
   the pin order along every edge to the base's table.
+- Review rows R23 to R34 cover the derivative, each with its test or run
+  (runs compact-1 and release-6).
 
 Every level of release 1.4 keeps its views. For the derivative the GDS, the
 LEF (new size and pins), the netlist, SPEF, Liberty and SDC views, the scan
@@ -47,9 +60,13 @@ Release 1.4 ships revision 2 of both grades, made by ECO 1 on the routed
 databases of release 1.3 in the metal layers alone. The base levels
 (``demosaic``, ``demosaic_1250``) are release 1.3 unchanged: their RTL,
 testbench, constraints, flow, outline, pins and limits are the same, and
-make rebuilds their routed databases from the same files. The release
-commit and the runs that signed off all four levels are named in the
-README.
+make rebuilds their routed databases from the same files.
+
+The release commit is 3b2480d (tag ``release-1.4``). In one clean checkout,
+``make signoff SIGNOFF_ARGS=--record`` at commit b5868f0 built every layout
+and signed off all four levels, and ``make signoff SIGNOFF_ARGS=--release``
+at commit 3b2480d, in the same checkout, gave SIGNOFF PASS at all four levels
+with every own check passing (run release-5). ``.ci/run`` passed on 3b2480d.
 
 What changed, and why:
 
@@ -75,7 +92,10 @@ What changed, and why:
   the base, and goals of no cell added, removed, moved or resized.
 - The bench of revision 2 adds the R12 and R15 cases to ``test=resets``.
   The own checks mark the spares in use, and the reset simulation runs
-  with an 8-cycle ``rst_n``.
+  with an 8-cycle ``rst_n``. The ECO's bench cases fail on the base RTL
+  (run eco1-1).
+- Review rows R17 to R22 come from the review of the change against the
+  Interface specification, each with its test or run.
 
 For the chip, revision 2 replaces revision 1: the GDS differs on metal and
 via layers only, the LEF and pins are the same, and the timing views are
@@ -88,8 +108,13 @@ Release 1.3 is the base for metal-only ECOs. Both grades carry spare cells,
 and both are signed off and released again. The RTL, the testbench, the
 outline, the pin plan and pin table, the regions, the port registers and
 both reset synchronizers at their pins, the collars' test muxes and every
-sign-off limit are those of release 1.2. The release commit and the run
-that signed off both grades are named in the README.
+sign-off limit are those of release 1.2. The release commit is cc6f42b
+(tag ``release-1.3``). From one clean checkout of it, ``make signoff
+GRADE=demosaic_1250 SIGNOFF_ARGS=--release`` and ``make signoff
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS for both grades (30 checks passed
+each, 4 not applicable), and the own checks and the hand-off read-back
+passed after each (run release-4). Its layouts are byte for byte those of
+run closure-4.
 
 What changed, and why:
 
@@ -99,7 +124,7 @@ What changed, and why:
   with inverters and buffers in two drives, NAND2, NOR2, AOI21, OAI21,
   AOI22, OAI22, XOR2 and two scan flops, as the control logic's cell mix
   gives them, on tiles that keep every register within 30 um of each kind
-  and twice as dense over the control logic (Floorplan note, section
+  and twice as dense over the control logic (Specification, section
   Spare cells). The 1.125 GHz grade has 909 spares in 53 clusters and the
   1.25 GHz grade 943 in 55, each about 1.8% of the placed cells.
 - Spare flops are scanned. They take ``clk`` (and ``reg_clk`` at the
@@ -128,21 +153,26 @@ Release 1.2
 -----------
 
 Release 1.2 adds a speed grade and changes nothing of the 1.125 GHz grade's
-layout or views. The release commit and the run that signed off both grades
-are named in the README.
+layout or views. The release commit is 2248aeb (tag ``release-1.2``). From
+one clean checkout of it, ``make signoff GRADE=demosaic_1250
+SIGNOFF_ARGS=--release`` and ``make signoff SIGNOFF_ARGS=--release`` gave
+SIGNOFF PASS for both grades (30 checks passed each, 4 not applicable), and
+the own checks and the hand-off read-back passed after each (run
+release-3).
 
 What changed, and why:
 
-- The 1.25 GHz grade (``demosaic_1250``). ``clk`` runs at 800 ps in the
-  functional and memory test modes; ``reg_clk`` (4.0 ns), shift (5.0 ns),
-  the port budgets in ns, the latency of 36 cycles, the function, the
-  outline, the pin plan and the pin table are those of the 1.125 GHz grade.
+- The 1.25 GHz grade (``demosaic_1250``, review row S15). ``clk`` runs at
+  800 ps in the functional and memory test modes; ``reg_clk`` (4.0 ns),
+  shift (5.0 ns), the port budgets in ns, the latency of 36 cycles, the
+  function, the outline, the pin plan and the pin table are those of the
+  1.125 GHz grade.
   The grade is a build setting (``GRADE``) with its own constraints
   (``constraints/demosaic_1250``), build folder and sign-off configuration
   (``signoff/demosaic_1250.toml``), from the same RTL. Release 1.1's layout
   missed 800 ps by 49.6 ps inside the arithmetic of both passes; synthesis
   at 800 ps and the flow's repair closed it with SLVT on 15.8% of the cells,
-  without an RTL change (Floorplan note, section The 1.25 GHz grade).
+  without an RTL change (Specification, section The 1.25 GHz grade).
 - Chain pins from the pin table. The placement stage takes the scan chains'
   pins from the committed pin table instead of the chains' medians, so
   that both grades have one pin plan. The 1.125 GHz layout is unchanged by
@@ -179,8 +209,10 @@ Release 1.1
 
 Release 1.1 changes the contract with the chip and not the function. The
 RTL, the outline, the pin edges and layers, the macro placement and every
-sign-off limit are as in release 1.0. The release commit and the run that
-signed it off are named in the README.
+sign-off limit are as in release 1.0. The release commit is 7a4f3a2 (tag
+``release-1.1``). ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of it gave SIGNOFF PASS (30 checks passed, 4 not applicable), and
+the own checks and the hand-off read-back passed after it (run release-2).
 
 What changed, and why:
 
@@ -191,8 +223,8 @@ What changed, and why:
   need positions they can plan against. The layout scripts now place every
   signal port at a position derived from the floorplan, each interface as
   one ordered group at a 0.384 um slot pitch, and the pixel and RGB port
-  registers and both reset synchronizers stand at their pins (Floorplan
-  note, section Pins). The pin table in the Integration notes is the
+  registers and both reset synchronizers stand at their pins (Specification,
+  section Pins). The pin table in the Integration notes is the
   contract, and the floorplan check and the read-back hold the layout and
   the LEF to it.
 - Shift constraints. Release 1.0 held ``test_mode`` at 1 at the port in
@@ -220,7 +252,10 @@ Release 1.0 is the ``demosaic`` hard block as chip integration receives it:
 the RTL, the testbench and model, the constraints of every mode, the layout
 scripts, and the views that ``make handoff`` writes from the signed-off
 layout. Every result is rebuilt from the committed files by ``make``. The
-release commit and the run that signed it off are named in the README.
+release commit is 04f7772 (tag ``release-1.0``). ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of it gave SIGNOFF PASS (30
+checks passed, 4 not applicable), and the own checks and the hand-off
+read-back passed after it (run release-1).
 
 Contents
 ~~~~~~~~
@@ -256,4 +291,5 @@ Not in this release
   release is the reference for abutment (closed in release 1.1).
 - The open timer leaves the flops behind clock gates held open in shift
   untimed (closed in release 1.1).
-- The known weaknesses listed in the README.
+- The known weaknesses, now listed in the Integration notes, section What
+  is not verified.

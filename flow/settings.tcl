@@ -52,7 +52,7 @@ set MAX_ROUTING_LAYER M7
 
 # SPARE CELLS
 # The cluster's kinds and counts follow the cell mix of the control logic
-# (Floorplan note, section Spare cells). Kind, cell, count.
+# (Specification, section Spare cells). Kind, cell, count.
 set SPARE_CLUSTER {
   inv_x1 INVx1_ASAP7_75t_L   2
   inv_x4 INVx4_ASAP7_75t_L   2

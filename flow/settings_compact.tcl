@@ -3,7 +3,7 @@ source flow/settings.tcl
 # FLOORPLAN
 # The compact derivative: the largest 2:1 die of whole core rows within the
 # area goal, with the start utilization that this outline gives the netlist
-# as the level's target and a bound on the final figure (Floorplan note,
+# as the level's target and a bound on the final figure (Specification,
 # section Compact derivative).
 set DIE_AREA_MAX 35100
 set CORE_UTILIZATION 59.0

@@ -18,7 +18,7 @@ Changes since closure-1
   ``pix_eol`` at 2.0 and ``pix_sof`` at 139.1, and the RGB data at 2.1 to
   15.6 with ``rgb_valid`` and ``rgb_eol`` at 133.7 and 129.2. The floorplan
   now places the interface groups by script at 0.384 um slots, and the
-  placement stage adds each chain's pins under its flops (Floorplan note,
+  placement stage adds each chain's pins under its flops (Specification,
   section Pins).
 - Port registers at their pins. A first layout with the pin plan alone kept
   the pixel input registers in the first pass (median x 112.9 um, 110 um

@@ -5,9 +5,9 @@ Revision 2's netlist (the patched copy's synthesis at 889 ps, 43,376 cells)
 was placed and globally routed on the derivative's outline in a working
 build, then taken to a routed layout and a whole sign-off, before the
 outline was written down (commits 5e8cf22 to 5f51127 hold the scripts as
-they stood after the fixes below). The floorplan section of the Floorplan
-note was reviewed twice on these figures, each time by a reviewer with no
-part in it (review rows R28 to R34).
+they stood after the fixes below). The derivative's floorplan (Specification,
+section Compact derivative) was reviewed twice on these figures, each time
+by a reviewer with no part in it (review rows R28 to R34).
 
 Outline and placement
 ---------------------

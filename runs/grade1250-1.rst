@@ -132,5 +132,5 @@ Unchecked here: hold, the other corners, the macro paths of the new build
 and everything after placement. Run grade1250-2 signed off that build's
 layout first, and run closure-3 the grade's final layout.
 
-From these figures the Floorplan note (section The 1.25 GHz grade) sets the
+From these figures the specification (section The 1.25 GHz grade) sets the
 grade's plan.
