@@ -22,7 +22,7 @@ HANDOFF_FAST   := $(addprefix $(HANDOFF_DIR)/,demosaic_fast.spef $(foreach mode,
 
 .PHONY: handoff handoff-readback
 
-handoff: $(HANDOFF_DIR)/demosaic.gds $(HANDOFF_COMMON) $(HANDOFF_SLOW) $(HANDOFF_FAST)
+handoff: $(HANDOFF_DIR)/demosaic.gds $(HANDOFF_COMMON) $(HANDOFF_SLOW) $(HANDOFF_FAST) $(HANDOFF_DIR)/floorplan.html
 	@cat $(HANDOFF_DIR)/work/*/timing.txt
 
 # CONTENT STAMP
@@ -39,6 +39,17 @@ $(HANDOFF_FAST) &: $(HANDOFF_DIR)/inputs.sha
 $(HANDOFF_DIR)/demosaic.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# FLOORPLAN NOTE
+# The level's one-page note goes beside the views as one HTML page with its
+# picture embedded. The derivative has its own note.
+HANDOFF_NOTE := $(if $(filter $(GRADE),$(DERIVATIVES)),doc/floorplan_compact.rst,doc/floorplan.rst)
+
+HANDOFF_NOTE_PICTURES := $(patsubst ../%,%,$(shell sed -n 's/^\.\. image:: *//p' $(HANDOFF_NOTE)))
+
+$(HANDOFF_DIR)/floorplan.html: $(HANDOFF_NOTE) $(HANDOFF_NOTE_PICTURES) scripts/note_html.py
+	@mkdir -p $(@D)
+	python3 scripts/note_html.py $(HANDOFF_NOTE) $@
 
 # READ-BACK
 # The views are read as the chip team reads them, each in a fresh session of
