@@ -6,10 +6,11 @@ port on the north edge and the test pins on the south edge. Both grades and
 both revisions share this floorplan, which the specification (section
 Floorplan) derives.
 
-.. image:: ../runs/release-5-spares.png
+.. image:: ../runs/release-6-eco1.png
    :width: 60%
 
-Revision 2 of the 1.125 GHz grade (run release-5), spares in use green.
+The routed revision 2 of the 1.125 GHz grade (``demosaic_eco1``, run
+release-6, picture by ``make final-picture``).
 
 Outline and macros
 ------------------
