@@ -41,7 +41,10 @@ set_wire_values
 # Each mode is read under its own name. The timing views come from further
 # modes (func_model and so on) read from copies without set_driving_cell,
 # because the timing model would otherwise add that cell's delay at the clock
-# port into every arc.
+# port into every arc. The copies also leave out set_timing_derate. The
+# timing model derates its setup and hold arcs but never its clock to output
+# arcs, so a derated view mixes the two, and the chip applies its own OCV to
+# the block's arcs.
 set work_dir $handoff_dir/work/$corner
 file mkdir $work_dir
 
@@ -62,11 +65,11 @@ proc read_checked_sdc {mode file} {
   }
 }
 
-proc copy_without_driving_cells {source target {replace {}}} {
+proc copy_for_model {source target {replace {}}} {
   set in [open $source]
   set text [read $in]
   close $in
-  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  regsub -all -line {^\s*(set_driving_cell|set_timing_derate)\s.*$} $text {} text
   set text [string map $replace $text]
   set out [open $target w]
   puts -nonewline $out $text
@@ -79,9 +82,9 @@ if {$common_views} {
   }
 }
 set model_modes $MODES
-copy_without_driving_cells constraints/demosaic.sdc $work_dir/demosaic.sdc
+copy_for_model constraints/demosaic.sdc $work_dir/demosaic.sdc
 foreach mode $model_modes {
-  copy_without_driving_cells $sdc_dir/$mode.sdc $work_dir/$mode.sdc [list constraints/demosaic.sdc $work_dir/demosaic.sdc]
+  copy_for_model $sdc_dir/$mode.sdc $work_dir/$mode.sdc [list constraints/demosaic.sdc $work_dir/demosaic.sdc]
   read_checked_sdc ${mode}_model $work_dir/$mode.sdc
 }
 
