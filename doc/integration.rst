@@ -132,7 +132,17 @@ Views
 into ``build/GRADE/handoff/``, and rebuilds the layout first if any of its
 inputs has changed. The timing views and parasitics are written in one session for
 each corner, because with both corners loaded the fast view would take the
-slow clock-to-output delays.
+slow clock-to-output delays. The timing views are written from copies of the
+mode constraints without ``set_driving_cell`` and ``set_timing_derate``. A
+driving cell would add its delay at the clock port into every arc, and the
+timing model put the 5% OCV derate into its setup and hold arcs but not into
+its clock-to-output arcs. The views therefore hold the corner's figures
+without derate, and the chip applies its own OCV to the block's arcs as to
+any cell. The SDC views keep the derate for timing the block flat.
+
+``make handoff`` also puts the level's one-page floorplan note beside the
+views (``floorplan.html``, with its picture), the Compact floorplan note for
+``demosaic_compact`` and the Floorplan note for the other levels.
 
 =============================== ==========================================================
 file                            content
@@ -192,6 +202,27 @@ unmatched object and any missing arc.
   block's clocks, drivers and loads and propagated clocks. Its pins and
   conditions must equal the netlist ports and the corner's libraries, and
   every port that the netlist times must have an arc of the same side.
+- The timing views are held to the netlist. For each mode and corner one
+  boundary, made from the mode's SDC (its clocks, port delays counted from
+  the clock port instead of the reference pin, driving cells, loads,
+  constant ports and propagated clocks), is put once on the Liberty view
+  alone and once on the delivered netlist with the corner's SPEF. For every
+  port the input setup and hold figures and the output's largest and
+  smallest clock-to-output delay, each counted from the edge at the clock
+  port, must agree within 2 ps. The same comparison is made at a second
+  point, with every driver one size down (BUFx2) and every load doubled, so
+  that the tables are read between their index points. Its bar is 3 ps, the
+  2 ps plus the largest interpolation error of the views' tables, which the
+  tables' second differences put at 0.95 ps at SS.
+- The scan and MBIST maps are held to the delivered netlist alone, with the
+  pin functions of the corner's libraries. Each chain is followed from
+  ``scan_in[k]`` through every flop's scan input and output to
+  ``scan_out[k]``, through buffers, inverters and gates whose other inputs
+  are held in shift, and must match the chain map and the scan order in
+  count, order, end flops, complement and inversions. Each BIST_STATUS bit
+  is followed back from its ``reg_rdata`` bit, one register stage at a time
+  through data inputs only, to exactly one collar fail flag, and that flag
+  must read the macro that the MBIST status map names.
 - The router reads the LEF with the kit's technology LEF in a pin-access
   trial. A top generated into the read-back folder holds the block, fixed,
   in the middle of a die with 20 um of margin on every side, and one die pin
@@ -222,11 +253,12 @@ spare cell map               909 spares in 53 clusters (1.125 GHz) and 943 in 55
                              its place in the scan order
 ============================ =====================================================
 
-The pin-access trial came after closure-4. We ran it on the release 1.5
-views of every level, each level on its own LEF. The LEFs of the two grades
-and their revision 2 levels are byte-equal, and the compact derivative has
-its own. Every route is one straight wire of about 20 um on the pin's layer,
-with no via.
+The three read-backs against the netlist and the router came in release
+1.6. The tables below are from run release-7, in which every level ran each
+of them on its own views. The LEFs of the two grades and their revision 2
+levels are byte-equal, and the compact derivative has its own. In the
+pin-access trial every route is one straight wire of about 20 um on the
+pin's layer, with no via.
 
 ====================== ============ ============ ========== ======== ===============
 level                  LEF          pins reached violations overflow wire in outline
@@ -242,6 +274,62 @@ The trial failed as it should on a copy of the LEF with ``pix_data[0]``
 moved 2 um into the outline, under the obstruction. The global router
 overflowed there, and the detailed router left one short on M6 with its wire
 running 2 um into the block.
+
+Every chain and status bit matches its map at every level:
+
+====================== ================================ =========== ===========
+level                  flops on chains 0 to 9, 10, 11   inversions  status bits
+====================== ================================ =========== ===========
+``demosaic``           878, 876, 260 (9,916)            even, none  16 of 16
+``demosaic_1250``      879, 870, 260 (9,920)            chains 0-9  16 of 16
+``demosaic_eco1``      878, 876, 260 (9,916)            even, none  16 of 16
+``demosaic_1250_eco1`` 879, 870, 260 (9,920)            chains 0-9  16 of 16
+``demosaic_compact``   878, 872, 260 (9,912)            even, none  16 of 16
+====================== ================================ =========== ===========
+
+The inversions column gives the chains whose map says that the shifted bit
+leaves ``scan_out`` complemented. Each status bit reaches its collar's fail
+flag six register stages back from ``reg_rdata`` and its macro at the
+eighth, and ``mbist_fail`` reaches all 16 macros through 7 stages. The check
+failed on a scan order with the flops at positions 10 and 11 of chain 3
+swapped, and on a status map with bits 16 and 17 (the two macros of raw bank
+0) swapped.
+
+The worst difference between view and netlist, in ps, at the SDC's drivers
+and loads and at the weak point (the func and mbist views are equal):
+
+====================== ============= ============= ============= =============
+level                  func SS       func FF       shift SS      shift FF
+====================== ============= ============= ============= =============
+``demosaic``           1.35 / 1.33   0.80 / 1.01   1.94 / 1.87   0.99 / 1.13
+``demosaic_1250``      1.15 / 1.12   0.73 / 0.93   1.71 / 1.60   0.95 / 1.07
+``demosaic_eco1``      1.35 / 1.33   0.80 / 1.01   1.94 / 1.87   0.99 / 1.13
+``demosaic_1250_eco1`` 1.15 / 1.12   0.73 / 0.94   1.70 / 1.60   0.95 / 1.08
+``demosaic_compact``   1.25 / 0.96   0.73 / 0.76   2.11 / 1.88   1.25 / 1.60
+bar                    2.0 / 3.0     2.0 / 3.0     2.0 / 3.0     2.0 / 3.0
+====================== ============= ============= ============= =============
+
+One arc misses the 2 ps bar. In the derivative's shift view at SS the
+smallest clock-to-output delay of ``scan_out[8]`` (falling) is 409.22 ps,
+against 407.11 ps through the netlist. Each scan output leaves through an
+AND gate of the chain's last flop and ``test_mode``. The netlist timer keeps
+one smallest slew at the gate's output for every path through it, here the
+12.7 ps of the ``test_mode`` arc, where the path from the flop gives 17.9 ps
+(the delay calculation of both arcs at SS). The port buffer behind the gate
+is then 1.5 ps faster in the netlist. The view keeps the path's own slew,
+and the router's timer, which wrote it, gives 408.66 ps for the netlist.
+The arc is listed with its cause and a limit of 2.15 ps in
+``scripts/readback_timing_listed.txt``. The check fails if it grows past the
+limit or stops missing, and on any other miss. The clock-to-output figures
+of the scan outputs read 0.5 to 2 ps above the netlist at SS at every level
+for the same reason.
+
+The check failed on a copy of the views with the func fast view in place of
+the func slow one (127 ps worst, 1,003 misses) and on one with one setup
+table of ``pix_data[0]`` raised by 5 ps (4.33 ps at the SDC's point, 4.44 ps
+at the weak one). On the views of release 1.5, written with the derate, it
+found 456 misses in the func view at SS, such as 16.9 ps on the hold figure
+of ``pix_data[0]``, which is how the derate was found.
 
 Pins
 ----
@@ -663,14 +751,22 @@ What is not verified
 No check reports any of the items below as failing. They are what we did
 not verify, and the margins and limits that we know of.
 
-- The timing views were not compared with a flat run of the block inside a
-  chip. They leave out exceptions given with ``-to`` or ``-through``, which
-  the constraints use only between the block's own registers.
+- The timing views are held to the delivered netlist inside the block
+  (section Read-back), not to a flat run of the block inside a chip. They
+  leave out exceptions given with ``-to`` or ``-through``, which the
+  constraints use only between the block's own registers.
+- One arc of the derivative's shift view at SS, the smallest
+  clock-to-output delay of ``scan_out[8]``, reads 2.11 ps above the netlist,
+  over the 2 ps bar, because the netlist timer merges the slews at the scan
+  output gate (section Read-back). It is listed with its cause, and the
+  read-back fails if it grows past 2.15 ps.
+- The timing views hold no OCV derate. The chip must apply its own to the
+  block's arcs (section Views).
 - The reference pins of the port delays in the SDC are chosen at SS.
-- The scan and MBIST maps are traced in the final database and were not
-  read back against the delivered netlist. The spare map is read back
-  against the netlist and against the scan order, which is itself traced
-  in the database.
+- The scan and MBIST maps are written from the final database and read
+  back against the delivered netlist (section Read-back). The register
+  address of BIST_STATUS (0x07) is not read from the netlist, which holds
+  only its decode, and the fail flags are found by their instance names.
 - The platform's extraction rules hold a single process model, so the SS and
   FF parasitics differ in name only.
 - ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
@@ -723,11 +819,10 @@ not verify, and the margins and limits that we know of.
 - The revision 2 bench's R15 COMMIT case allows up to 8 ``reg_clk`` edges
   for the acknowledge, because a COMMIT may wait for the previous set, and
   proves the outcome by the first frame's set.
-- ``DIRECTIONS`` of 5, 6 and 7 are not run at the top level.
-- Two mutants survive, within the limits. Both were shown equivalent in
-  function by co-simulation on revision 1 (Verification note, section
-  Mutants). On revision 2 the same two survive and were not co-simulated
-  again.
+- Two mutants survive, within the limits, on both revisions. Both were
+  shown equivalent in function by co-simulation against the RTL of each
+  revision (Verification note, section Mutants). The co-simulation holds
+  ``test_mode`` at 0 and runs one seed.
 - After ECO 1 the spares near the ``rst_n`` synchronizer are partly used.
   The farthest register from a free spare NOR2 or AOI21 is 46.7 um in the
   1.125 GHz grade, over the 30 um of the spare plan, which the floorplan
@@ -737,10 +832,11 @@ not verify, and the margins and limits that we know of.
   simulation only. A spare flop's capture of its tied D is not simulated.
 - The ECO stage's cell-count guard was seen to fail on a hand-added cell,
   but the sign-off's frozen check was not given a bad layout.
-- The compact derivative's floorplan stop on a raw macro row without an M8
-  strap was not seen failing, because no setting of the derivative moves
-  the mesh off those rows. Its other stops and the floorplan check's new
-  bars were each seen failing once (run compact-1).
+- No setting of the derivative moves the M8 mesh off a raw macro row, so
+  its stop on such a row was seen failing only through a fault input that
+  shifts the mesh's offset inside the power grid stage (run release-7).
+  Its other stops and the floorplan check's new bars were each seen failing
+  once (run compact-1).
 - The derivative's trial static drop before routing came from the flow's
   own analysis at one input activity, read only against the same run on
   the base. The figure against the 2% limit is the sign-off's on the routed
@@ -753,3 +849,8 @@ not verify, and the margins and limits that we know of.
 - Chain 6's pins in the derivative lie 22 um east of its median, beside
   color-difference column A, to keep the base's pin order, so its end
   wires are longer than the other chains'.
+- The one-page floorplan notes were counted at about 500 words of text
+  besides their two tables each, and not printed.
+- The simulator's thread count is not capped in its command line, whose
+  file is an input of synthesis. The mutant co-simulation pins it to four
+  cores.
