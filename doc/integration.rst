@@ -280,11 +280,11 @@ Every chain and status bit matches its map at every level:
 ====================== ================================ =========== ===========
 level                  flops on chains 0 to 9, 10, 11   inversions  status bits
 ====================== ================================ =========== ===========
-``demosaic``           878, 876, 260 (9,916)            even, none  16 of 16
+``demosaic``           878, 876, 260 (9,916)            none        16 of 16
 ``demosaic_1250``      879, 870, 260 (9,920)            chains 0-9  16 of 16
-``demosaic_eco1``      878, 876, 260 (9,916)            even, none  16 of 16
+``demosaic_eco1``      878, 876, 260 (9,916)            none        16 of 16
 ``demosaic_1250_eco1`` 879, 870, 260 (9,920)            chains 0-9  16 of 16
-``demosaic_compact``   878, 872, 260 (9,912)            even, none  16 of 16
+``demosaic_compact``   878, 872, 260 (9,912)            none        16 of 16
 ====================== ================================ =========== ===========
 
 The inversions column gives the chains whose map says that the shifted bit
@@ -402,9 +402,9 @@ The pixel input registers and the RGB output registers stand at the core
 edge beside their pins, one register per row, so the wire inside the block
 at either interface is a few microns.
 
-The port timing of the func views in closure-4 (1.125 GHz grade) is below,
-in ps. For inputs
-the two figures of a corner are the largest setup and hold times at the pin
+The port timing of the func views of release 1.6 (1.125 GHz grade, run
+release-7), which hold no OCV derate, is below in ps. For inputs the two
+figures of a corner are the largest setup and hold times at the pin
 against the edge at the clock pin, and for outputs the largest and smallest
 clock-to-output delay. The last two columns are the worst port slack
 through the netlist, setup at SS and hold at FF. The mbist views are equal.
@@ -412,14 +412,14 @@ through the netlist, setup at SS and hold at FF. The mbist views are equal.
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     29.1   60.4  -2.4  53.1  +296.3   +30.6
+``pix_*``                                            ``clk``     13.2   46.2  -11.4 44.3  +296.3   +30.6
 ``rgb_*``                                            ``clk``     293.8  265.3 167.8 154.4 +376.9   +46.5
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 43.6   2.2   19.0  10.5  +1,863.8 +12.9
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 37.4   -4.2  15.5  6.9   +1,863.8 +12.9
 ``reg_ack``, ``reg_rdata``                           ``reg_clk`` 201.9  169.0 109.1 94.1  +1,823.5 +49.5
-``reg_rst_n``                                        ``reg_clk`` -1.7   none  -4.2  none  +1,875.0 none
-``rst_n``                                            ``clk``     -98.1  none  -62.4 none  +643.3   none
-``scan_in[10:0]``                                    ``clk``     none   90.5  none  63.7  none     +20.0
-``scan_in[11]``                                      ``reg_clk`` none   -4.6  none  -0.1  none     +23.5
+``reg_rst_n``                                        ``reg_clk`` -5.6   none  -6.6  none  +1,875.0 none
+``rst_n``                                            ``clk``     -107.0 none  -67.9 none  +643.3   none
+``scan_in[10:0]``                                    ``clk``     none   76.7  none  55.6  none     +20.0
+``scan_in[11]``                                      ``reg_clk`` none   -11.6 none  -4.2  none     +23.5
 ``mbist_done``, ``mbist_fail``                       ``reg_clk`` 239.9  217.4 132.1 125.2 +1,283.4 +79.0
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
@@ -454,20 +454,20 @@ against the 40 ps allowed (5% of 800 ps).
 A chip that carries both grades must balance each grade's neighbors to its
 own arrival.
 
-Port timing of the func views, in ps, with the same columns as above (the
-mbist views are equal):
+Port timing of the func views of release 1.6 (run release-7), in ps, with
+the same columns as above (the mbist views are equal):
 
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     12.4   61.8  -8.7  52.6  +217.7   +34.6
+``pix_*``                                            ``clk``     -2.3   47.9  -16.9 44.3  +217.7   +34.6
 ``rgb_*``                                            ``clk``     287.6  263.8 164.2 152.4 +300.6   +41.0
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 53.1   0.7   23.6  9.6   +1,857.7 +12.0
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 46.6   -5.6  20.1  6.1   +1,857.7 +12.0
 ``reg_ack``, ``reg_rdata``                           ``reg_clk`` 209.1  168.2 111.4 92.9  +1,812.6 +50.2
-``reg_rst_n``                                        ``reg_clk`` 0.1    none  -3.5  none  +1,879.8 none
-``rst_n``                                            ``clk``     -99.2  none  -64.5 none  +548.2   none
-``scan_in[10:0]``                                    ``clk``     none   94.5  none  64.1  none     +23.1
-``scan_in[11]``                                      ``reg_clk`` none   20.0  none  14.7  none     +7.5
+``reg_rst_n``                                        ``reg_clk`` -3.6   none  -5.9  none  +1,879.8 none
+``rst_n``                                            ``clk``     -108.2 none  -70.0 none  +548.2   none
+``scan_in[10:0]``                                    ``clk``     none   81.7  none  56.9  none     +23.1
+``scan_in[11]``                                      ``reg_clk`` none   14.3  none  11.3  none     +7.5
 ``mbist_done``, ``mbist_fail``                       ``reg_clk`` 237.7  212.9 130.0 123.2 +1,282.3 +79.0
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 

@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 puts the hand-off into the form that the chip team takes it,
+and changes no RTL, constraint, flow stage or layout of release 1.5. The
+final DEFs of all five levels rebuild byte for byte, and their GDS with the
+same shapes. The Liberty views change, because they are now written
+without the OCV derate.
+
+The release commit is 7b01b95, and run release-7 signed off all five levels.
+From one clean checkout, ``make layouts`` at commit 28b9974 and then ``make
+signoff SIGNOFF_ARGS=--release`` at commit 7b01b95 gave SIGNOFF PASS at all
+five levels with every own check passing, the new ones included.
+
+What changed, and why:
+
+- The Floorplan note is the one-page note of the base outline, and the
+  derivative has its own, the Compact floorplan note. Every derivation
+  moved to the specification (section Floorplan), and ``make handoff``
+  puts the level's note beside its views. ``make check-citations`` (in CI)
+  fails on a citation of a section that its document does not have.
+- The README is short, with one targets table for the three shipping
+  levels. Its list of known weaknesses moved whole to the Integration
+  notes, section What is not verified.
+- The timing views are held to the delivered netlist with the corner's
+  SPEF at every mode, corner and level, within 2 ps at the SDC's drivers
+  and loads and 3 ps at a weak point. That read-back found the 5% OCV
+  derate in the views' setup and hold arcs and not in their clock-to-output
+  arcs, up to 18 ps, so the views are now written without it and the chip
+  applies its own OCV. One arc of the derivative's shift view misses the
+  2 ps bar by 0.11 ps for a stated cause and is listed (Integration notes,
+  section Read-back).
+- The scan and MBIST maps are held to the delivered netlist alone, and the
+  LEF of every level goes through a pin-access trial in the router. All
+  161 signal pins are reached on their layers at every level.
+- The bench runs at ``DIRECTIONS`` of 5, 6 and 7 on the RTL, in CI.
+- Revision 2's two surviving mutants were co-simulated against its RTL for
+  100 million ``clk`` cycles with no difference, against 47,127,556 for the
+  control, and ``make mutant-cosim`` runs in the own checks of
+  ``demosaic_eco1`` (Verification note, section Mutants).
+- The derivative's stop on a raw macro row without an M8 strap was seen
+  failing through a fault input that moves the mesh off the south row.
+
+For the chip, only the Liberty views differ from release 1.5. Without the
+derate their input setup and hold figures are 3 to 16 ps lower, and the
+clock-to-output figures are unchanged (Integration notes, section Pins).
+
 Release 1.5
 -----------
 

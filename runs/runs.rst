@@ -248,3 +248,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 35,006.6 (die)
      - release-6
+   * - release-7
+     - 7b01b95
+     - all five levels from a clean checkout (layouts at 28b9974), final DEFs byte-equal to release 1.5; ``--release`` SIGNOFF PASS at all five levels, own checks pass with the new read-backs and the mutant co-simulation
+     - +35.2 (derivative)
+     - 0
+     - +8.2 (FF, 1.25 GHz)
+     - 0
+     - 0 router, 0 deck
+     - 35,006.6 (derivative die)
+     - release-7
