@@ -10,26 +10,23 @@ THREADS ?= 4
 # constraints stay in constraints/, where the design description names them;
 # those of another grade lie in constraints/GRADE.
 #
-# Each grade also has a revision made by a metal-only ECO on its routed
-# database, signed off as a level of its own (GRADE_eco1, see eco/). Such a
-# level takes its base grade's constraints and its base's layout.
-#
-# The compact derivative is revision 2 of the 1.125 GHz grade laid out on all
-# layers on a smaller outline. It takes the patched sources of the ECO levels,
-# the grade's constraints and its own flow settings (flow/settings_compact.tcl).
+# Every level is laid out on all layers from revision 3, the RTL and bench of
+# the repository with the patches of revisions 2 and 3 applied to a copy
+# (eco/). The repository's own RTL is revision 1, which the bench without
+# patches checks. The compact derivative is the 1.125 GHz grade on a smaller
+# outline, with the grade's constraints and its own flow settings
+# (flow/settings_compact.tcl).
 GRADES      := demosaic demosaic_1250
-ECO_LEVELS  := $(addsuffix _eco1,$(GRADES))
 DERIVATIVES := demosaic_compact
-ALL_LEVELS  := $(GRADES) $(ECO_LEVELS) $(DERIVATIVES)
+ALL_LEVELS  := $(GRADES) $(DERIVATIVES)
 LEVELS      ?= $(ALL_LEVELS)
 GRADE       ?= demosaic
 ifeq ($(filter $(GRADE),$(ALL_LEVELS)),)
 $(error GRADE is '$(GRADE)', not one of $(ALL_LEVELS))
 endif
 export GRADE
-BASE_GRADE := $(patsubst %_compact,%,$(patsubst %_eco1,%,$(GRADE)))
-ECO        := $(if $(filter $(GRADE),$(ECO_LEVELS)),eco1)
-REVISION   := $(if $(filter $(GRADE),$(ECO_LEVELS) $(DERIVATIVES)),eco1)
+BASE_GRADE := $(patsubst %_compact,%,$(GRADE))
+REVISION   := rev3
 BUILD   ?= build/$(GRADE)
 CONFIG  := signoff/$(GRADE).toml
 SDC_DIR := $(if $(filter demosaic,$(BASE_GRADE)),constraints,constraints/$(BASE_GRADE))
@@ -79,10 +76,9 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# The patched bench of an ECO level on its patched RTL, at the description's
-# period; bench-grade repeats it at another grade's.
-.PHONY: eco-bench
-eco-bench:
+# The bench without coverage and mutants, for a quick run of a change.
+.PHONY: bench-only
+bench-only:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
 early: $(BUILD)/flow/place.def
@@ -93,18 +89,14 @@ early: $(BUILD)/flow/place.def
 check-floorplan: $(BUILD)/flow/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --settings $(FLOW_SETTINGS) --pin-table $(PIN_TABLE) --floorplan-def $(BUILD)/flow/floorplan.def$(if $(PIN_ORDER), --pin-order $(PIN_ORDER))
 
-# The test command. The citations, the bench, the lock comparison (inside
-# the bench run), the bench at DIRECTIONS of 4 to 7 and the 1.125 GHz grade's
-# checks come first. Then the 1.25 GHz grade is synthesized, placed and
-# checked the same way, with its bench runs repeated at its own clk period,
-# beside the compact derivative, which is synthesized from revision 2's
-# patched RTL, placed on its own outline and checked the same way but for the
-# bench. Last, the patched bench of revision 2 runs on
-# its patched RTL at 889 ps and at 800 ps.
+# The test command. The citations, the bench with coverage and mutants, the
+# lock comparison (inside the bench run), the bench at DIRECTIONS of 4 to 7
+# and the 1.125 GHz grade's checks come first. Then the 1.25 GHz grade is
+# synthesized, placed and checked the same way, with the bench runs repeated
+# at its own clk period, beside the compact derivative, which is placed on its
+# own outline and checked the same way but for the bench.
 ci: model-test check-citations bench bench-d4 bench-directions ci-grade
 	$(MAKE) --no-print-directory -j 2 ci-grade-demosaic_1250 ci-layout-demosaic_compact
-	$(MAKE) --no-print-directory eco-bench GRADE=demosaic_eco1
-	$(MAKE) --no-print-directory bench-grade GRADE=demosaic_1250_eco1
 
 # Every citation of a document's section must name a section that it has.
 .PHONY: check-citations
@@ -125,32 +117,31 @@ ci-grade-% ci-layout-%:
 
 # The whole sign-off of every level, then the project's own checks, which run
 # even when the sign-off fails so that every miss is seen in one pass. The
-# layouts are built first, the bases before their ECO levels and the shared
-# patched sources before either ECO level, and the levels are then signed off
-# two at a time, each with its log in build/signoff-LEVEL.log. LEVELS can name fewer, and SIGNOFF_ARGS
-# adds options, such as --record or --release.
+# patched sources are written first and the layouts built from them, and the
+# levels are then signed off two at a time, each with its log in
+# build/signoff-LEVEL.log. LEVELS can name fewer, and SIGNOFF_ARGS adds
+# options, such as --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 2
 
-BASE_LAYOUTS  := $(sort $(filter $(GRADES),$(LEVELS) $(patsubst %_eco1,%,$(LEVELS))))
-LATER_LAYOUTS := $(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS))
+GRADE_LAYOUTS   := $(filter $(GRADES),$(LEVELS))
+COMPACT_LAYOUTS := $(filter $(DERIVATIVES),$(LEVELS))
 
+# The two grades run side by side on two sets of cores, then the derivative.
 .PHONY: layouts signoff-level
 layouts:
-	$(if $(filter $(ECO_LEVELS) $(DERIVATIVES),$(LEVELS)),$(MAKE) --no-print-directory eco-src)
-	$(if $(BASE_LAYOUTS),$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(BASE_LAYOUTS)))
-	$(if $(LATER_LAYOUTS),$(MAKE) --no-print-directory -j 3 $(addprefix layout-,$(LATER_LAYOUTS)))
+	$(MAKE) --no-print-directory eco-src
+	$(if $(GRADE_LAYOUTS),$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(GRADE_LAYOUTS)))
+	$(if $(COMPACT_LAYOUTS),$(MAKE) --no-print-directory $(addprefix layout-,$(COMPACT_LAYOUTS)))
 
-# The bases run side by side on two sets of cores, then the ECO levels on
-# the first set beside the derivative on the second.
 layout-%:
-	$(MAKE) --no-print-directory GRADE=$* gds $(if $(filter $*,$(ECO_LEVELS)),BASE_BUILT=1,BACKEND_CPUS=$(if $(filter demosaic,$*),7-14,0-6))
+	$(MAKE) --no-print-directory GRADE=$* gds BACKEND_CPUS=$(if $(filter demosaic_1250,$*),0-6,7-14)
 
 signoff: layouts
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(LEVELS))
 
 signoff-%:
-	$(MAKE) --no-print-directory GRADE=$* BASE_BUILT=1 signoff-level > build/signoff-$*.log 2>&1; \
+	$(MAKE) --no-print-directory GRADE=$* signoff-level > build/signoff-$*.log 2>&1; \
 	  status=$$?; grep -h -e '^SIGNOFF' -e 'own checks' build/signoff-$*.log; exit $$status
 
 signoff-level: gds handoff

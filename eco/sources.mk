@@ -1,20 +1,21 @@
 # SOURCES OF A REVISION
-# A revision's RTL and bench are the base's with the patches of eco/REVISION
-# applied, in a copy in the build folder that every level of the revision
-# shares, the ECO levels and the derivative alike. A patch that does not
+# A revision's RTL and bench are the base's with the patches of every
+# revision up to it applied in order (REVISION_PATCH_DIRS), in a copy in the
+# build folder that every level of the revision shares. A patch that does not
 # apply stops make.
-ECO_PATCHES = $(wildcard eco/$(REVISION)/rtl.patch eco/$(REVISION)/tb.patch)
-ECO_SRC     = build/$(REVISION)/src
-ECO_BASE    = $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json
-
 ifneq ($(REVISION),)
+include eco/$(REVISION)/revision.mk
+
+ECO_PATCHES := $(wildcard $(foreach dir,$(REVISION_PATCH_DIRS),$(dir)/rtl.patch $(dir)/tb.patch))
+ECO_SRC     := build/$(REVISION)/src
+ECO_BASE    := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) design.json
+
 build/$(REVISION)/src.mk: $(ECO_PATCHES) $(ECO_BASE) eco/apply.py
 	@mkdir -p $(@D)
 	python3 eco/apply.py --patches $(ECO_PATCHES) --out $(ECO_SRC) --prefix $(ECO_SRC) --makefile $@.new
 	@mv $@.new $@
 
 -include build/$(REVISION)/src.mk
-include eco/$(REVISION)/revision.mk
 
 RTL_FILES   := $(ECO_RTL_FILES)
 DESIGN_JSON := $(ECO_SRC)/design.json
@@ -25,4 +26,4 @@ BENCH_TB    ?= tb/demosaic_tb.sv
 
 .PHONY: eco-src
 eco-src:
-	$(MAKE) --no-print-directory GRADE=demosaic_eco1 build/eco1/src.mk
+	$(MAKE) --no-print-directory build/$(REVISION)/src.mk

@@ -1,6 +1,6 @@
 # MUTANT CO-SIMULATION
-# The survivors of the sign-off's mutant draw on revision 2, each simulated
-# beside an unchanged copy of revision 2 under one random stimulus, with a
+# The survivors of the sign-off's mutant draw, each simulated beside an
+# unchanged copy of the patched RTL under one random stimulus, with a
 # control mutant that the stimulus must show. Each mutant is a copy of the
 # patched RTL with one edit (scripts/mutant_copy.py) and its module names
 # suffixed, so that both copies elaborate in one simulation.
@@ -9,7 +9,6 @@
 # least one. A run that does not end, ends with an error or leaves no result
 # line fails, and so does a mutant whose instance site is not found exactly
 # once.
-MUTANT_REVISION_LEVEL := demosaic_eco1
 MUTANT_SURVIVORS      ?= read_bank3 collar_enable_reset
 MUTANT_CONTROL        ?= read_bank1
 MUTANT_CYCLES         ?= 100000000
@@ -22,10 +21,6 @@ MUTANT_SITE ?=
 
 .PHONY: mutant-cosim
 
-ifeq ($(REVISION),)
-mutant-cosim:
-	@$(MAKE) --no-print-directory mutant-cosim GRADE=$(MUTANT_REVISION_LEVEL)
-else
 mutant-cosim: $(RTL_FILES) scripts/mutant_copy.py scripts/mutant_cosim.sv
 	@test -n '$(strip $(MUTANT_SURVIVORS))' -a -n '$(strip $(MUTANT_CONTROL))' || { echo "mutant-cosim: no survivor or no control given"; exit 1; }
 	@rm -rf $(MUTANT_DIR)
@@ -70,4 +65,3 @@ mutant-cosim: $(RTL_FILES) scripts/mutant_copy.py scripts/mutant_cosim.sv
 	done; \
 	echo "mutant-cosim: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
-endif

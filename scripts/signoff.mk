@@ -3,9 +3,9 @@
 
 OWN_CHECKS := check-floorplan-final check-mbist check-shift-constraints scan-sim-final reset-sim bench-grade handoff-readback
 
-# The co-simulation of revision 2's surviving mutants depends on the RTL
-# alone, so it runs once, at the 1.125 GHz level of revision 2.
-OWN_CHECKS += $(if $(filter demosaic_eco1,$(GRADE)),mutant-cosim)
+# The co-simulation of the surviving mutants depends on the RTL alone, so it
+# runs once, at the 1.125 GHz grade.
+OWN_CHECKS += $(if $(filter demosaic,$(GRADE)),mutant-cosim)
 
 .PHONY: own-checks check-floorplan-final check-mbist check-shift-constraints scan-sim-final
 

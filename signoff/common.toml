@@ -1,6 +1,6 @@
 # What every level of the block shares: its modes, macros, crossings and own
 # checks. A level's configuration includes this file beside its locked limits
-# and the file of its revision (base.toml, eco1.toml), which gives the design
+# and the file of its revision (rev3.toml), which gives the design
 # description, the files and what the revision changes. It names, in [vars],
 # the level (its build folder, build/LEVEL) and the folder of its mode
 # constraints.

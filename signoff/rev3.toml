@@ -1,7 +1,6 @@
-# The compact derivative: revision 2's patched description and RTL, laid out
-# on all layers from the synthesis of that RTL on the derivative's own
-# floorplan.
-design = "build/eco1/src/design.json"
+# Revision 3 at every level: the patched copy's description and RTL, laid out
+# on all layers from the synthesis of that RTL on the level's floorplan.
+design = "build/rev3/src/design.json"
 
 [files]
 synth = "build/$grade/synth/demosaic.v"
