@@ -192,6 +192,18 @@ foreach object $test_pin_tree {
 }
 
 # TIMING-DRIVEN PLACEMENT
+# The repair inside timing-driven placement can buffer a collar's selection
+# net, which then no longer reaches its macro pin from the selection cell.
+# Those nets are kept as synthesized until the cells are moved to their pins.
+set collar_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *u_collar.*u_mux* [$inst getName]]} {
+    lappend collar_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $collar_nets {
+  $net setDoNotTouch 1
+}
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # TEST MUXES AT THE MACRO PINS
@@ -226,6 +238,9 @@ foreach inst [$block getInsts] {
   incr mux_count
 }
 puts "test muxes moved to their macro pins: $mux_count"
+foreach net $collar_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 
 # REPAIR AND LEGALIZATION
