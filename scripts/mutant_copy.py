@@ -4,7 +4,7 @@ import re
 import sys
 
 # MUTANTS
-# Each edit names a line of revision 2's RTL by file and number, the text
+# Each edit names a line of the patched RTL by file and number, the text
 # that must stand there and the text that replaces it. A line that no longer
 # reads as expected stops the copy, so a moved site is never mutated blind.
 #

@@ -1,4 +1,4 @@
-// Revision 2 against a mutant copy of itself under one random stimulus, every output compared in every cycle.
+// The patched RTL against a mutant copy of itself under one random stimulus, every output compared in every cycle.
 `timescale 1ps/1ps
 
 module mutant_cosim;
@@ -7,7 +7,7 @@ module mutant_cosim;
   localparam int CLK_LOW = 445;
   localparam int REG_CLK_HALF = 2000;
   localparam int REG_CLK_START = 1300;
-  localparam int CORE_RESET_MIN = 8;        // shortest rst_n of revision 2, clk cycles
+  localparam int CORE_RESET_MIN = 8;        // shortest rst_n from revision 2 on, clk cycles
   localparam int REG_RESET_MIN = 4;         // shortest reg_rst_n, reg_clk cycles
   localparam int ACK_LIMIT = 20000;         // reg_clk cycles a host waits for reg_ack
   localparam int REPORT_LIMIT = 10;
