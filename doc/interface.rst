@@ -15,21 +15,28 @@ specification).
 Revisions
 ---------
 
-Two revisions of the block exist. They have the same pins, outline, register
-map and pixel function, and differ only in the core reset and the ID
-register. Revision 2 is made from revision 1 by a change in the metal layers
-alone (see the integration notes).
+Three revisions of the block exist, and revision 3 is the one that ships.
+They have the same pins, outline, register map and pixel function, and
+differ in the core reset, in frame control and in the ID register. Revision
+2 is made from revision 1 by a change in the metal layers alone (see the
+integration notes). Revision 3 is revision 2 with a change in frame control,
+and every level of it is laid out anew on all layers.
 
 =========== ============== ============ ================================================
 revision    release        ID           core reset
 =========== ============== ============ ================================================
-1           1.3 and before 0x444D5301   follows the ``rst_n`` synchronizer;
+1           1.3 and before 0x444D5301   follows the ``rst_n`` synchronizer, with
                                         ``rst_n`` low for at least 24 ``clk`` cycles
-2           1.4 (ECO 1)    0x444D5302   held for 20 ``clk`` cycles after the
-                                        synchronizer; ``rst_n`` low for at least 8
+2           1.4 to 1.6     0x444D5302   held for 20 ``clk`` cycles after the
+            (ECO 1)                     synchronizer, with ``rst_n`` low for at
+                                        least 8
+3           1.7            0x444D5303   as revision 2
 =========== ============== ============ ================================================
 
-Where this note names no revision, both behave alike.
+In revisions 1 and 2, a FLUSH that meets a start of frame outside the
+blanking has no effect, and pixels sampled while a taken flush waits out the
+blanking of the frame before it raise no BLANK flag. Apart from that, all
+three revisions behave alike wherever this note names no revision.
 
 Ports
 -----
@@ -86,11 +93,9 @@ effect on the stream is given in the specification (Frame timing and slots).
 
 - ``rgb_sof`` and ``rgb_eol`` are low whenever ``rgb_valid`` is low.
   ``rgb_data`` is not defined while ``rgb_valid`` is low.
-- A pixel fewer than 8 cycles after the last end of line of a complete frame
-  is a ``blank`` error. The frame stays complete and its rows stay pending.
-- After ``reg_rst_n`` alone the reset set (1920 by 1080) is sent to the core
-  and applies from the next start of frame, so the host must COMMIT its set
-  again before that start of frame.
+- The blanking after the last row of a frame is checked like that of any
+  other row. A pixel 8 or fewer cycles after an end of line is a ``blank``
+  error.
 - Throughput is measured as the RGB pixels completed by the input rows of
   frames 2 to N of a back-to-back stream, per 1000 input pixels of those
   frames. A stream without loss gives 1000.
@@ -127,6 +132,7 @@ address name             access reset value
 ======= ================ ====== ==========================================
 0x00    ID               RO     0x444D5301 (revision 1)
                                 0x444D5302 (revision 2)
+                                0x444D5303 (revision 3)
 0x01    CONTROL          RW     0x00000000
 0x02    WIDTH            RW     0x00000780 (1920)
 0x03    HEIGHT           RW     0x00000438 (1080)
@@ -162,16 +168,19 @@ bits  field             access meaning
 0     EOL               W1C    end of line on a column other than W-1
 1     LONG              W1C    a pixel at column W-1 without end of line
 2     SOF               W1C    start of frame while a frame was received
-3     BLANK             W1C    a pixel fewer than 8 cycles after end of line
+3     BLANK             W1C    a pixel 8 or fewer cycles after an end of
+                               line
 4     WIDTH             W1C    start of frame of another width while rows
                                were pending, or too soon after an abandoned
                                wider frame
 5     FLUSH             W1C    start of frame during a flush
 6     COMMIT_ERROR      W1C    a COMMIT of an invalid set was refused
-8     FRAME_SEQ         RO     commit sequence bit of the running frame
+8     FRAME_SEQ         RO     sequence bit of the set of the last accepted
+                               start of frame, 0 after a core reset
 9     COMMIT_SEQ        RO     sequence bit of the last accepted COMMIT
 10    CORE_CONFIG_VALID RO     the core holds a committed set
-11    PENDING           RO     rows of a received frame are pending
+11    PENDING           RO     rows of a received frame wait for a start of
+                               frame or FLUSH, 0 once one takes them
 12    FLUSHING          RO     a flush is running
 ===== ================= ====== =============================================
 
@@ -233,7 +242,7 @@ write to BIST_CONTROL with START = 1         also: no status word has arrived si
 
 "The core is in reset" here means the register domain's synchronized copy of
 the core's internal reset. In revision 1 it follows ``rst_n`` by up to four
-``reg_clk`` cycles. In revision 2 it is a copy of the held reset (see
+``reg_clk`` cycles. In revisions 2 and 3 it is a copy of the held reset (see
 Resets), so it rises up to four ``reg_clk`` cycles after ``rst_n`` falls and
 falls up to 23 ``clk`` cycles plus three ``reg_clk`` cycles after ``rst_n``
 rises.
@@ -250,7 +259,7 @@ The holding register is sent to the core over a free-running handshake, so
 it is sent again and again whether or not it changed. The core captures it
 on the rising edge of each request, and applies the latest captured set at
 the next start of frame. A frame runs with the set it started with until its
-last output row, and FRAME_SEQ gives the sequence bit of that set.
+last output row.
 
 - A start of frame sampled 32 or more ``clk`` cycles after the ``reg_clk``
   edge that raised ``reg_ack`` for the COMMIT runs with the new set. One
@@ -274,18 +283,32 @@ FLUSH
 -----
 
 A FLUSH write is sent to the core over its own four-phase handshake and
-reaches the core within 4 ns of the ``reg_clk`` edge that acknowledges it.
-The core takes the command when no frame is being received. It then runs the
-four pending rows from its own timing, 4(W+8) cycles, and FLUSHING is set
-meanwhile. With no rows pending, FLUSH does nothing.
+reaches frame control on the fourth or fifth ``clk`` edge after the
+``reg_clk`` edge that acknowledges it. Pixels sampled up to the third of
+those edges come before the command, and pixels from the sixth edge on come
+after it. A pixel sampled on the edge at which the command arrives meets it
+(see Requests that meet), so a pixel at the fourth edge comes before the
+command or meets it, and one at the fifth meets it or comes after it.
+
+The core takes the command while rows of a completely received frame are
+pending, and runs the four rows from its own timing, 4(W+8) cycles, with
+FLUSHING set. Edge t_eol samples the frame's last end of line. A FLUSH that
+arrives while the frame is being received is held and taken at t_eol + 1.
+The first flush slot is at the edge after the one at which the command is
+taken, or at t_eol + 9 if that is later, so a held FLUSH starts at
+t_eol + 9. Requests that meet gives the other cases.
 
 Memory BIST
 -----------
 
 A START write clears DONE, FAIL and MACRO_FAIL, sets BUSY in the register
 domain on the same edge that raises ``reg_ack``, and sends the start to the
-core over its own four-phase handshake. Each start carries a sequence bit,
-which the core echoes in every status word. BIST_STATUS is then updated only
+core over its own four-phase handshake. The BIST controller takes the start
+on the fourth or fifth ``clk`` edge after that ``reg_clk`` edge, and frame
+control sees the run one edge later. Pixels sampled up to the fourth edge
+therefore come before the run, pixels from the sixth edge on are ignored,
+and a pixel at the fifth edge may fall on either side. Each start carries a
+sequence bit, which the core echoes in every status word. BIST_STATUS is then updated only
 from status words that echo the current start's bit, so a read at any time
 after START never returns an earlier run. When the run ends, BUSY falls and
 DONE rises with the final fail bits in the same word. ``mbist_done`` and
@@ -296,14 +319,14 @@ of a word written and compared with the same value::
 
     up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
 
-That is 2,560 accesses at one per ``clk`` cycle. The core takes the start
-within 4 ns of the ``reg_clk`` edge that acknowledges START. The first access
-waits 48 ``clk`` cycles, because slots already in the pixel pipeline use the
-stores for up to 36 cycles after the frame is abandoned, and the last
-comparison is settled 2,613 ``clk`` cycles after the start. DONE then reaches
-BIST_STATUS over the status handshake (16 ``reg_clk`` cycles at most, see
-Status), so DONE is readable within 2,700 ``clk`` cycles of the START
-acknowledge, against the 12,000 allowed.
+That is 2,560 accesses at one per ``clk`` cycle. The first access waits 48
+``clk`` cycles, because slots already in the pixel pipeline use the stores
+for up to 36 cycles after the frame is abandoned, and the last comparison is
+settled 2,613 ``clk`` cycles after the controller takes the start. DONE then
+reaches BIST_STATUS over the status handshake (16 ``reg_clk`` cycles at
+most, see Status). With the take at the fifth edge, that is 5 + 2,613 + 72 =
+2,690 ``clk`` cycles at 889 ps from the START acknowledge (2,698 at 800 ps),
+so DONE is readable within 2,700, against the 12,000 allowed.
 
 A START during a run restarts the March from the first element, and only the
 new run is reported. The run takes both stores. A frame in progress is
@@ -354,8 +377,8 @@ check ``bench-grade``), whose resets last the minimum of 24 cycles unless a
 case sets another length, pass. A chip on that grade should hold ``rst_n``
 low for 26 cycles or more to keep the margin of two.
 
-Revision 2
-^^^^^^^^^^
+Revisions 2 and 3
+^^^^^^^^^^^^^^^^^
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles, at either grade. A
 five-bit count beside the pin synchronizer holds the core's internal reset:
@@ -405,9 +428,9 @@ Core reset alone
 ``rst_n`` clears the pixel pipeline, the frame state, pending rows, a flush in
 progress, the BIST controller and the core side of every handshake. Output
 markers are low from the second ``clk`` edge after the internal reset rises
-until the first pixel of a new frame. In revision 2 the internal reset is the
-held reset, which rises one ``clk`` edge after the synchronizer, so the
-markers fall one cycle later than in revision 1.
+until the first pixel of a new frame. In revisions 2 and 3 the internal
+reset is the held reset, which rises one ``clk`` edge after the synchronizer,
+so the markers fall one cycle later than in revision 1.
 
 - The registers keep their values. The free-running handshake sends the
   holding register again, and CORE_CONFIG_VALID reads 0 until it arrives.
@@ -415,24 +438,26 @@ markers fall one cycle later than in revision 1.
   rises is always ignored, and one sampled 32 or more cycles after it is
   accepted, if it is valid. In between either outcome is possible, depending
   on the phase of ``reg_clk``. When ``reg_rst_n`` is also low, count from the
-  later of the two rising edges. These are revision 1's figures. In revision
-  2 the internal reset falls exactly 20 ``clk`` cycles later after the same
-  synchronizer, and every step from there to the capture (the register
-  domain's view of the reset, the configuration transfer, the capture at a
-  start of frame) is the same as in revision 1, so the bounds are 32 and 52
-  cycles after ``rst_n`` rises. When ``reg_rst_n`` is also low, they are the
-  later of those and 12 and 32 cycles after ``reg_rst_n`` rises.
+  later of the two rising edges. These are revision 1's figures. In
+  revisions 2 and 3 the internal reset falls exactly 20 ``clk`` cycles later
+  after the same synchronizer, and every step from there to the capture (the
+  register domain's view of the reset, the configuration transfer, the
+  capture at a start of frame) is the same as in revision 1, so the bounds
+  are 32 and 52 cycles after ``rst_n`` rises. When ``reg_rst_n`` is also
+  low, they are the later of those and 12 and 32 cycles after ``reg_rst_n``
+  rises.
 - A START or FLUSH that was sent and not yet acted on is withdrawn, and never
-  acts after the reset. A run in progress stops. While the core is in reset,
-  BUSY, DONE, FAIL, MACRO_FAIL, PENDING, FLUSHING and CORE_CONFIG_VALID read
-  0, and ``mbist_done`` and ``mbist_fail`` are low.
+  acts after the reset. A run in progress stops. BUSY, DONE, FAIL and
+  MACRO_FAIL read 0, and ``mbist_done`` and ``mbist_fail`` are low, while the
+  core is in reset and after it until the next START. PENDING, FLUSHING and
+  CORE_CONFIG_VALID read 0 while the core is in reset.
 - Framing flags already in STATUS stay set. A framing event sampled fewer
   than 16 ``reg_clk`` cycles (72 ``clk`` cycles at 889 ps, 80 at 800 ps)
   before ``rst_n`` falls may be lost, because the reset clears the word
   that the core is gathering and the status transfer in flight. So may an
   event sampled after ``rst_n`` falls and before the internal reset rises,
-  2 or 3 ``clk`` cycles later in revision 1 and 3 or 4 in revision 2. An
-  event sampled earlier is always in STATUS.
+  2 or 3 ``clk`` cycles later in revision 1 and 3 or 4 in revisions 2 and
+  3. An event sampled earlier is always in STATUS.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -443,9 +468,12 @@ holding register and COMMIT_SEQ, and ``reg_ack`` is low from the fourth
 FRAME_SEQ, CORE_CONFIG_VALID, PENDING and FLUSHING read 0 until the first
 status word after the reset, at most 16 ``reg_clk`` cycles later.
 
-- The core keeps running. A frame in progress finishes with the set it
+- The core keeps running, and a frame in progress finishes with the set it
   started with. The reset set (1920 by 1080, phase 0, thresholds 0, sequence
-  bit 0) is sent to the core and applies from the next start of frame.
+  bit 0) is sent to the core. A start of frame sampled 32 or more ``clk``
+  cycles after ``reg_rst_n`` rises runs with the reset set, one sampled
+  before it falls with the earlier set, and one in between with either. The
+  host must therefore COMMIT its own set again before the next frame.
 - A START or FLUSH whose write was acknowledged before the reset still acts,
   because its request stays up for at least one ``reg_clk`` cycle.
 - A run in progress continues in the core, but it is no longer reported.
@@ -477,23 +505,43 @@ COMMIT against a start of frame                 as given under Configuration; FR
 COMMIT and FLUSH in one write                   both performed; the order in which they
                                                 reach the core is free. The flush uses the
                                                 set of the pending frame
-FLUSH during a frame being received             taken when the frame has been received
-FLUSH with no rows pending, or during a run     no effect
+FLUSH during a frame being received             taken when the frame has been received,
+                                                dropped if that frame is abandoned
+FLUSH meeting a start of frame, rows pending    if the start of frame is refused (WIDTH or
+                                                BLANK), the FLUSH is taken and runs the
+                                                pending rows. If it is accepted, it
+                                                carries the rows, and the FLUSH is held
+                                                and flushes the new frame's last four rows
+                                                once that frame has been received. A start
+                                                of frame that also has end of line drops
+                                                the rows (EOL), and the FLUSH has no effect
+FLUSH meeting a start of frame, nothing         held for the frame that the start of frame
+pending                                         begins. One that cuts a frame being
+                                                received (SOF) drops the FLUSH with that
+                                                frame, and a refused one leaves the FLUSH
+                                                without effect
+FLUSH with no rows pending and no frame being   no effect
+received, or during a run
 start of frame during a flush                   refused, FLUSH flag set
+start of frame 8 or fewer cycles after the      BLANK, and FLUSH as well if a FLUSH took
+last end of line of a frame                     that frame's rows at an earlier edge. The
+                                                start of frame is dropped and abandons
+                                                nothing
 START during a frame or a flush                 the frame or flush is abandoned without a
                                                 flag, pending rows are dropped
 START during a run                              the run restarts; only the new one is
                                                 reported
 START or FLUSH in flight at a core reset        withdrawn, with the same outcome in every
                                                 cycle of the transfer
-START, FLUSH or COMMIT written after ``rst_n``  revision 2: a FLUSH is held back until the
-rises and before the core leaves reset          register domain sees the held reset end,
-                                                then performed, and finds no rows pending.
-                                                A START is held back until then and until
-                                                the first status word after it, then
-                                                performed. A COMMIT is performed at once,
-                                                and the core captures the set after its
-                                                reset. Revision 1 has no held reset
+START, FLUSH or COMMIT written after ``rst_n``  revisions 2 and 3: a FLUSH is held back
+rises and before the core leaves reset          until the register domain sees the held
+                                                reset end, then performed, and finds no
+                                                rows pending. A START is held back until
+                                                then and until the first status word after
+                                                it, then performed. A COMMIT is performed
+                                                at once, and the core captures the set
+                                                after its reset. Revision 1 has no held
+                                                reset
 W1C write meeting a new event on that flag      the flag stays set
 status word meeting a START                     the START wins: BUSY 1, DONE and fail bits 0
 store read against a pending write-back         the color-difference store never lets a

@@ -242,30 +242,31 @@ frame was carrying.
 - ``long``: a pixel at column W-1 without end of line.
 - ``sof``: start of frame while a frame is being received. The old frame is
   abandoned and the new one starts, as at any start of frame.
-- ``blank``: a pixel fewer than 8 cycles after an end of line. The pixel is
+- ``blank``: a pixel 8 or fewer cycles after an end of line. The pixel is
   dropped.
 - ``width``: a start of frame whose width differs from that of a frame with
   rows pending. The new frame is refused and the pending rows stay pending.
 - ``flush``: a start of frame during a flush. The new frame is refused.
 
-After an error, pixels are ignored until the next start of frame. An output
-row that has already begun is completed at the output with filler pixels
-(``rgb_data`` = 0, ``rgb_valid`` = 1) at one per cycle, the last one with
-``rgb_eol``, so the marker protocol toward color correction holds. The erroneous
-pixel's slot is not taken, nor any internal slot at or after its edge. Every
-slot before it completes normally, and the filler starts 36 cycles after the
-edge that sampled the erroneous pixel, after the last of those pixels. For an
-error k cycles after an end of line (k <= 4), the first slot not taken is
-column W+k-1 of that row. Output rows that had sent no pixel are not sent,
-including rows of an earlier frame that the abandoned one was carrying.
-A new frame's first output pixel comes at least 4(W+8)+40 cycles after its
-start of frame. The filler ends at most W_old + 34 cycles after the abandoning
-pixel, so only a frame narrower than about a quarter of the abandoned one can
-reach it. Each abandon opens a refusal window over the W_old + 40 cycles after
-the abandoning pixel, and a start of frame inside the window is refused as a
-``width`` error when the window's width exceeds 4 W_new + 36. An abandon while
-a window is open keeps the later of the two ends and the larger of the two
-widths.
+An output row that has already begun when a frame is abandoned is completed at
+the output with filler pixels (``rgb_data`` = 0, ``rgb_valid`` = 1) at one per
+cycle, the last one with ``rgb_eol``, so the marker protocol toward color
+correction holds. The erroneous pixel's slot is not taken, nor any internal
+slot at or after its edge. Every slot before it completes normally, and the
+filler starts 36 cycles after the edge that sampled the erroneous pixel, after
+the last of those pixels. For an error k cycles after an end of line (k <= 4),
+the first slot not taken is column W+k-1 of that row. Output rows that had
+sent no pixel are not sent, including rows of an earlier frame that the
+abandoned one was carrying. A new frame's first output pixel comes at least
+4(W+8)+40 cycles after its start of frame. The filler ends at most W_old + 34
+cycles after the abandoning pixel, so only a frame narrower than about a
+quarter of the abandoned one can reach it. Each abandon opens a refusal window
+over the abandoning pixel and the W_old + 40 cycles after it, and a start of
+frame inside the window is refused as a ``width`` error when the window's
+width exceeds 4 W_new + 36. A start of frame that cuts a frame wider than
+4 W_new + 36 is therefore refused itself, with both the ``sof`` and the
+``width`` flag. An abandon while a window is open keeps the later of the two
+ends and the larger of the two widths.
 
 The window must outlive a later abandon because a frame taken inside it can be
 abandoned before it sends anything. For example, a 2,048-pixel frame cut after
@@ -274,15 +275,19 @@ the first pixel of an output row fills until 2,082 cycles after the cut. A
 cycles later would send its first pixel 784 cycles after the first cut if only
 the latest window counted.
 
+After the last row of a frame a blank error abandons nothing, and that row's
+internal slots are still taken. Outside a frame, which includes the time
+after an error until the next start of frame, a pixel without start of frame
+is ignored without a flag unless it is a blank error.
+
 FLUSH
 ~~~~~
 
-FLUSH emits the rows pending from a completely received frame. The core takes
-the command when no frame is being received; with no rows pending it does
-nothing. A flush runs four rows of W slots at one per cycle, each followed by
-the four internal slots and four idle cycles (W+8 cycles a row), with pixel
-data 0 written to the raw store. A start of frame during the flush is a
-``flush`` error.
+FLUSH emits the rows pending from a completely received frame. A flush runs
+four rows of W slots at one per cycle, each followed by the four internal
+slots and four idle cycles (W+8 cycles a row), with pixel data 0 written to
+the raw store. When the command is taken, and the edge of the first flush
+slot, are given in the interface specification (section FLUSH).
 
 Memory BIST and the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -567,12 +567,12 @@ Rules of detail
 A valid pixel is judged in this order.
 
 1. While ``bist_busy`` is high it is ignored.
-2. During a flush, a start of frame is a ``flush`` error and any other pixel
-   is ignored.
-3. At edges t_eol+1 to t_eol+8 after an accepted end of line it is a
-   ``blank`` error and is dropped. When no frame is being received (after
-   the last row), the rows pending stay pending and the internal slots of
-   that line are still sent.
+2. At edges t_eol+1 to t_eol+8 after an accepted end of line it is a
+   ``blank`` error and is dropped, also while a taken flush waits for its
+   first slot. After the last row of a frame the error abandons nothing, and
+   the internal slots of that line are still sent.
+3. During a flush, a start of frame is a ``flush`` error, even one that rule
+   2 has dropped, and any other pixel is ignored.
 4. A start of frame is checked for width. With rows pending, a different
    width is refused. Otherwise it is refused when it is sampled inside a
    refusal window whose width exceeds 4 W_new + 36. An abandon sampled at
@@ -592,10 +592,14 @@ shares the cycle with the new frame's first slot (column 0, ``s_write`` high,
 ``f_valid``, ``p_valid`` and ``p_out`` low). The rise of ``bist_busy`` gives
 a marker only when a frame, a flush or internal slots were cut.
 
-FLUSH is taken only while rows are pending, ``bist_busy`` is low and no start
-of frame arrives in the same cycle. Otherwise it is ignored, and it is not
-held for later. Taken within the 8 cycles after the last line, its first slot
-follows those 8 cycles.
+FLUSH is taken while rows are pending and ``bist_busy`` is low, unless a
+start of frame in the same cycle passes rules 1 to 4, which then carries or
+drops the rows. A FLUSH that comes while a frame is being received, or with a
+start of frame that begins one, is held and taken at edge t_eol+1 of that
+frame's last line. An abandon drops a held FLUSH, also one that comes in the
+cycle of the abandon, and any other FLUSH is ignored. The first flush slot
+follows at the next edge, or at t_eol+9 when the FLUSH is taken within the
+blanking of the last line.
 
 ``s_line_idle`` is low on every slot that writes the raw store, the end of
 line included, and high during the internal slots, blanking and idle time.
