@@ -18,7 +18,7 @@ bench-directions:
 	@test -n '$(call SIM_PARAM,DIRECTIONS,5)' -a -n '$(call SIM_DEFINE,BENCH_DIRECTIONS)' || { echo "bench-directions: SIM_PARAM or SIM_DEFINE is not defined"; exit 1; }
 	@test -n '$(strip $(DIRECTIONS_COUNTS))' -a -n '$(strip $(DIRECTIONS_RUNS))' || { echo "bench-directions: no count or no run given"; exit 1; }
 	@mkdir -p $(DIRECTIONS_DIR)
-	@printf '%s\n' $(abspath $(wildcard tb/models/*.sv) $(RTL_FILES) tb/demosaic_tb.sv) > $(DIRECTIONS_DIR)/files.f
+	@printf '%s\n' $(abspath $(wildcard tb/models/*.sv) $(RTL_FILES) $(BENCH_TB)) > $(DIRECTIONS_DIR)/files.f
 	@status=0; \
 	for count in $(DIRECTIONS_COUNTS); do \
 	  cases=$(DIRECTIONS_DIR)/tests/cases_d$$count; \
