@@ -38,72 +38,53 @@ grade's folder and mixes none. In the 1.25 GHz grade ``rst_n`` should stay
 low for 26 ``clk`` cycles or more (Interface specification, section Resets). The file names inside the folders are the
 same, so the folder names the grade. The pin table below holds for both.
 
-Release 1.3 adds spare cells to both grades (section Spare cells), so
-every view of both grades is new from that release on. Figures marked
-closure-4 come from the release 1.3 layouts (run closure-4, a sign-off of
-both grades from a clean checkout), their sign-off reports and the
-read-back of their views. The 1.25 GHz grade's figures are given in the
-section The 1.25 GHz grade.
+Every level is laid out on all layers from revision 3 (release 1.7), so
+every view of every level is new from that release on. Figures marked
+release-8 come from those layouts (run release-8, a sign-off of all three
+levels from a clean checkout), their sign-off reports and the read-back of
+their views. The 1.25 GHz grade's figures are given in the section The
+1.25 GHz grade.
 
 Revisions
 ---------
 
-Each grade has two revisions. Revision 1 is the layout of release 1.3.
-Revision 2 (release 1.4) is made from it by ECO 1 in the metal layers alone,
-and is the revision that ships. It holds the core reset for 20 ``clk``
-cycles after the ``rst_n`` synchronizer and reads a new ID; the pins, the
-outline, the register map, the pixel function and the timing budgets are
-those of revision 1 (Interface specification, sections Revisions and
-Resets).
+Revision 3 ships, at both grades and in the compact derivative. It is
+revision 2's RTL with frame control changed and a new ID (Interface
+specification, section Revisions), and each level is laid out from it on
+all layers, with the outline, pins, pin table, port budgets, modes and
+register map of the earlier revisions.
 
-=========== ========== ============== ============== ===================================
-grade       revision   ID             ``rst_n`` low  level (build folder, sign-off file)
-=========== ========== ============== ============== ===================================
-1.125 GHz   1          0x444D5301     24 cycles      ``demosaic``
-1.125 GHz   2          0x444D5302     8 cycles       ``demosaic_eco1``
-1.25 GHz    1          0x444D5301     26 cycles      ``demosaic_1250``
-1.25 GHz    2          0x444D5302     8 cycles       ``demosaic_1250_eco1``
-=========== ========== ============== ============== ===================================
+=========== ========== ============== ============== =====================
+level       revision   ID             ``rst_n`` low  build folder
+=========== ========== ============== ============== =====================
+1.125 GHz   3          0x444D5303     8 cycles       ``demosaic``
+1.25 GHz    3          0x444D5303     8 cycles       ``demosaic_1250``
+compact     3          0x444D5303     8 cycles       ``demosaic_compact``
+=========== ========== ============== ============== =====================
 
 The ``rst_n`` column is the shortest pulse that the chip's reset controller
-may give, in ``clk`` cycles; a longer one is correct in both revisions.
-Software tells the revisions apart by reading ID (address 0x00) after
-reset. The views of revision 2 are written to ``build/LEVEL/handoff/`` like
-those of a grade, with the same file names, and a chip takes every view
-from one folder.
+may give, in ``clk`` cycles. Software tells the revisions apart by reading
+ID (address 0x00) after reset.
 
-What changed in the masks, in both grades:
-
-- 19 spare cells are connected: six spare flops and 11 gates near the
-  ``rst_n`` synchronizer for the count and the held reset, one of them a
-  BUFx4 that drives the existing reset tree, and two gates at the register
-  block for the ID. The spare map marks them in its ``use`` column.
-- The reset tree's root is cut from the synchronizer and joined to that
-  buffer. The scan path that left the synchronizer through the tree is
-  joined straight to it, so the chains, their order and their inversions
-  are those of revision 1.
-- The nets that these edits touch (29 in the 1.125 GHz grade, 30 in the
-  1.25 GHz grade) are routed again. No cell is added, removed, moved or
-  resized, and the fillers stay.
-- The GDS differs from revision 1's on M2 to M7 and V1 to V6 only. M1, every
-  layer below it and the cell layers are unchanged (run eco1-1).
-
-The LEF, the pin table and the port budgets are those of revision 1. The
-timing views and the SPEF are new, because the touched nets and the
-reset paths changed.
+Revision 2 (ID 0x444D5302) was a change of revision 1 in the metal layers
+alone (ECO 1), and shipped in releases 1.4 to 1.6. Since every level of
+revision 3 is a new layout, a chip that took revision 2 takes every view of
+revision 3 anew, although the pins and the outline are the same. The scripts of ECO 1 stay in the tree outside the
+build and run at commit 7b01b95.
 
 Compact derivative
 ------------------
 
-The compact derivative (level ``demosaic_compact``, release 1.5) is revision
-2 of the 1.125 GHz grade on a smaller outline, for a chip slot 12% smaller
-than the base's. It is its own layout, made on all layers from revision 2's
-RTL, and its views are written to ``build/demosaic_compact/handoff/`` with
-the same file names as every other level's.
+The compact derivative (level ``demosaic_compact``, from release 1.5) is
+the 1.125 GHz grade on a smaller outline, for a chip slot 12% smaller than
+the base's. It is its own layout, made on all layers from revision 3's RTL
+like the two grades, and its views are written to
+``build/demosaic_compact/handoff/`` with the same file names as every other
+level's.
 
-The same as revision 2 of the 1.125 GHz grade:
+The same as the 1.125 GHz grade:
 
-- the function, the ID (0x444D5302), the register map and the outcome of
+- the function, the ID (0x444D5303), the register map and the outcome of
   every access, and the 8-cycle ``rst_n`` minimum
 - ``clk`` at 889 ps, ``reg_clk`` at 4.0 ns, shift at 5.0 ns, the port
   budgets, the latency of 36 cycles and the modes and their constraints
