@@ -258,3 +258,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 35,006.6 (derivative die)
      - release-7
+   * - rev3-1
+     - 8a41606
+     - revision 3 at all three levels to GDS (the derivative after a placement stop) and the whole sign-off in the working build; SIGNOFF FAIL on ``record`` alone at each level, own checks fail on 17 read-back arcs, since listed with their causes
+     - +26.4 (1.125 GHz)
+     - 0
+     - +7.2 (FF, 1.25 GHz and derivative)
+     - 0
+     - 0 router, 0 deck
+     - 39,880.5 and 35,006.6 (die)
+     - rev3-1
