@@ -758,10 +758,11 @@ inversion.
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-The compact derivative (``demosaic_compact``, release 1.5) is revision 2 of
-the 1.125 GHz grade on a smaller outline, for a chip that needs the block in
+The compact derivative (``demosaic_compact``, from release 1.5) is the
+1.125 GHz grade on a smaller outline, for a chip that needs the block in
 12% less area with the same function, clock, interfaces and pin sides. It is
-laid out on all layers from revision 2's synthesis, with its own floorplan
+laid out on all layers from the synthesis of the shipping revision
+(revision 2 in release 1.5, revision 3 from release 1.7), with its own floorplan
 settings (``flow/settings_compact.tcl``, which reads the base's and changes
 only what this section derives). The scripts are those of the base, which
 find the macros and regions by query, so the derivative takes no coordinate
