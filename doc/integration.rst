@@ -34,8 +34,7 @@ grade          ``clk``    mode constraints         views                        
 ``make GRADE=demosaic_1250 ...`` builds and checks the 1.25 GHz grade;
 ``GRADE`` defaults to the 1.125 GHz grade (``demosaic``). The two grades
 are separate layouts: a chip takes every view of one grade from that
-grade's folder and mixes none. In the 1.25 GHz grade ``rst_n`` should stay
-low for 26 ``clk`` cycles or more (Interface specification, section Resets). The file names inside the folders are the
+grade's folder and mixes none. The file names inside the folders are the
 same, so the folder names the grade. The pin table below holds for both.
 
 Every level is laid out on all layers from revision 3 (release 1.7), so
@@ -216,56 +215,52 @@ unmatched object and any missing arc.
   hold no violation, and no routed shape may lie inside the outline except
   on the net's own pin shape.
 
-In closure-4 every session passes for both grades:
+In run release-8 every session passes at every level:
 
 ============================ =====================================================
 session                      result
 ============================ =====================================================
 LEF and GDS                  163 LEF pins on their GDS shapes, outline 282.42 x
-                             141.21 um, 161 of 161 signal pins as in the pin table
+                             141.21 um (both grades) or 264.60 x 132.30 um
+                             (derivative), 161 of 161 signal pins as in the
+                             level's pin table
 func and mbist views         262 port arcs each, at SS and FF
 shift views                  304 port arcs each, at SS and FF
-netlist, every mode, corner  161 ports, no faults, 9,932 of 9,932 registers
-                             clocked in the 1.125 GHz grade (9,802 flops, 114
-                             spare flops and 16 macros), 9,936 of 9,936 in the
-                             1.25 GHz grade (118 spare flops)
-spare cell map               909 spares in 53 clusters (1.125 GHz) and 943 in 55
-                             (1.25 GHz) as in the netlist, every spare flop at
-                             its place in the scan order
+netlist, every mode, corner  161 ports, no faults, all 9,936 registers
+                             clocked in each grade (9,808 flops, 112 spare
+                             flops and 16 macros) and all 9,930 in the
+                             derivative (106 spare flops)
+spare cell map               892 spares in 52 clusters in each grade and 841 in
+                             49 in the derivative, as in the netlist, every
+                             spare flop at its place in the scan order
 ============================ =====================================================
 
-The three read-backs against the netlist and the router came in release
-1.6. The tables below are from run release-7, in which every level ran each
-of them on its own views. The LEFs of the two grades and their revision 2
-levels are byte-equal, and the compact derivative has its own. In the
-pin-access trial every route is one straight wire of about 20 um on the
-pin's layer, with no via.
+The tables below are also from run release-8, in which every level ran each
+read-back on its own views. The LEFs of the two grades are byte-equal, and
+the derivative has its own. In the pin-access trial every route is one
+straight wire of about 20 um on the pin's layer, with no via.
 
 ====================== ============ ============ ========== ======== ===============
 level                  LEF          pins reached violations overflow wire in outline
 ====================== ============ ============ ========== ======== ===============
 ``demosaic``           base outline 161 of 161   0          none     none
 ``demosaic_1250``      base outline 161 of 161   0          none     none
-``demosaic_eco1``      base outline 161 of 161   0          none     none
-``demosaic_1250_eco1`` base outline 161 of 161   0          none     none
 ``demosaic_compact``   compact      161 of 161   0          none     none
 ====================== ============ ============ ========== ======== ===============
 
 The trial failed as it should on a copy of the LEF with ``pix_data[0]``
-moved 2 um into the outline, under the obstruction. The global router
-overflowed there, and the detailed router left one short on M6 with its wire
-running 2 um into the block.
+moved 2 um into the outline, under the obstruction (run release-7). The
+global router overflowed there, and the detailed router left one short on
+M6 with its wire running 2 um into the block.
 
 Every chain and status bit matches its map at every level:
 
 ====================== ================================ =========== ===========
 level                  flops on chains 0 to 9, 10, 11   inversions  status bits
 ====================== ================================ =========== ===========
-``demosaic``           878, 876, 260 (9,916)            none        16 of 16
+``demosaic``           879, 870, 260 (9,920)            chains 0-9  16 of 16
 ``demosaic_1250``      879, 870, 260 (9,920)            chains 0-9  16 of 16
-``demosaic_eco1``      878, 876, 260 (9,916)            none        16 of 16
-``demosaic_1250_eco1`` 879, 870, 260 (9,920)            chains 0-9  16 of 16
-``demosaic_compact``   878, 872, 260 (9,912)            none        16 of 16
+``demosaic_compact``   878, 874, 260 (9,914)            none        16 of 16
 ====================== ================================ =========== ===========
 
 The inversions column gives the chains whose map says that the shifted bit
@@ -274,43 +269,54 @@ flag six register stages back from ``reg_rdata`` and its macro at the
 eighth, and ``mbist_fail`` reaches all 16 macros through 7 stages. The check
 failed on a scan order with the flops at positions 10 and 11 of chain 3
 swapped, and on a status map with bits 16 and 17 (the two macros of raw bank
-0) swapped.
+0) swapped (run release-7).
 
 The worst difference between view and netlist, in ps, at the SDC's drivers
-and loads and at the weak point (the func and mbist views are equal):
+and loads and at the weak point (the func and mbist views are equal). The
+figures over the bar are those of listed arcs:
 
 ====================== ============= ============= ============= =============
 level                  func SS       func FF       shift SS      shift FF
 ====================== ============= ============= ============= =============
-``demosaic``           1.35 / 1.33   0.80 / 1.01   1.94 / 1.87   0.99 / 1.13
-``demosaic_1250``      1.15 / 1.12   0.73 / 0.93   1.71 / 1.60   0.95 / 1.07
-``demosaic_eco1``      1.35 / 1.33   0.80 / 1.01   1.94 / 1.87   0.99 / 1.13
-``demosaic_1250_eco1`` 1.15 / 1.12   0.73 / 0.94   1.70 / 1.60   0.95 / 1.08
-``demosaic_compact``   1.25 / 0.96   0.73 / 0.76   2.11 / 1.88   1.25 / 1.60
+``demosaic``           1.26 / 1.23   0.78 / 0.99   1.84 / 1.78   0.98 / 1.15
+``demosaic_1250``      0.92 / 0.79   0.58 / 0.57   2.19 / 2.03   1.64 / 2.12
+``demosaic_compact``   1.17 / 1.06   0.79 / 1.01   2.53 / 3.22   2.58 / 3.28
 bar                    2.0 / 3.0     2.0 / 3.0     2.0 / 3.0     2.0 / 3.0
 ====================== ============= ============= ============= =============
 
-One arc misses the 2 ps bar. In the derivative's shift view at SS the
-smallest clock-to-output delay of ``scan_out[8]`` (falling) is 409.22 ps,
-against 407.11 ps through the netlist. Each scan output leaves through an
-AND gate of the chain's last flop and ``test_mode``. The netlist timer keeps
-one smallest slew at the gate's output for every path through it, here the
-12.7 ps of the ``test_mode`` arc, where the path from the flop gives 17.9 ps
-(the delay calculation of both arcs at SS). The port buffer behind the gate
-is then 1.5 ps faster in the netlist. The view keeps the path's own slew,
-and the router's timer, which wrote it, gives 408.66 ps for the netlist.
-The arc is listed with its cause and a limit of 2.15 ps in
-``scripts/readback_timing_listed.txt``. The check fails if it grows past the
-limit or stops missing, and on any other miss. The clock-to-output figures
-of the scan outputs read 0.5 to 2 ps above the netlist at SS at every level
-for the same reason.
+Seventeen arcs miss a bar. Each is listed with its cause and a limit
+0.05 ps above its figure in ``scripts/readback_timing_listed.txt``. The
+check fails if a listed arc grows past its limit or stops missing, and on
+any other miss.
+
+- In the derivative's shift views, 7 arcs of ``scan_en`` at SS and 9 at FF
+  miss, by up to 0.58 ps at the SDC's drivers and loads and 0.28 ps at the
+  weak point (setup against ``clk`` at FF). The ``scan_en`` port net runs
+  9.4 fF of wire from the south pin to two hold buffers ahead of the scan
+  enable tree. The view holds that net as a lumped pin capacitance, while
+  the netlist timer reduces its RC, so the two give different slews at the
+  pin (38.3 and 43.2 ps at SS, run rev3-1). With the wire's resistance
+  taken out of a scratch copy of the SPEF, the slews agree.
+- In the 1.25 GHz grade's shift view at SS the smallest clock-to-output
+  delay of ``scan_out[9]`` (falling) is 410.82 ps, against 408.63 ps through
+  the netlist. Each scan output leaves through an AND gate of the chain's
+  last flop and ``test_mode``. The netlist timer keeps one smallest slew at
+  the gate's output for every path through it, that of the ``test_mode``
+  arc, where the path from the flop gives a larger one, so the port buffer
+  behind the gate is faster in the netlist. The view keeps the path's own
+  slew.
+
+For the same reason the clock-to-output figures of the scan outputs read
+up to 1.84, 2.19 and 1.87 ps above the netlist at SS in the 1.125 GHz
+grade, the 1.25 GHz grade and the derivative.
 
 The check failed on a copy of the views with the func fast view in place of
 the func slow one (127 ps worst, 1,003 misses) and on one with one setup
 table of ``pix_data[0]`` raised by 5 ps (4.33 ps at the SDC's point, 4.44 ps
-at the weak one). On the views of release 1.5, written with the derate, it
-found 456 misses in the func view at SS, such as 16.9 ps on the hold figure
-of ``pix_data[0]``, which is how the derate was found.
+at the weak one), both in run release-7. On the views of release 1.5,
+written with the derate, it found 456 misses in the func view at SS, such
+as 16.9 ps on the hold figure of ``pix_data[0]``, which is how the derate
+was found.
 
 Pins
 ----
@@ -365,26 +371,31 @@ per instance.
 
 The pixel and RGB budgets assume that both neighbors abut the block, with
 short wires between the port registers of adjacent blocks. The mean arrival
-of the block's clocks at its port registers in closure-4 (1.125 GHz grade)
-is:
+of the block's clocks at its port registers in run release-8 is:
 
-=========== ============= ============= =============
-clock       SS (ps)       TT (ps)       FF (ps)
-=========== ============= ============= =============
-``clk``     184.9         136.9         110.0
-``reg_clk`` 67.9          50.1          40.2
-=========== ============= ============= =============
+=========== =========== ============= ============= =============
+level       clock       SS (ps)       TT (ps)       FF (ps)
+=========== =========== ============= ============= =============
+1.125 GHz   ``clk``     187.5         137.8         110.5
+1.125 GHz   ``reg_clk`` 69.2          51.1          40.7
+1.25 GHz    ``clk``     191.9         142.1         114.5
+1.25 GHz    ``reg_clk`` 69.4          51.2          40.8
+compact     ``clk``     194.4         144.6         116.8
+compact     ``reg_clk`` 81.2          59.7          47.8
+=========== =========== ============= ============= =============
 
-The port registers of ``clk`` lie within 3.6 ps of the mean at every corner,
-against the 44.45 ps allowed. The neighbors' port registers must be clocked
-near the same arrival, or the difference comes out of the 355 ps budgets.
+The port registers of ``clk`` lie within 3.9 ps of the mean at every corner
+in the 1.125 GHz grade, 7.4 ps in the 1.25 GHz grade and 7.6 ps in the
+derivative, against the 44.45 ps allowed (40 ps at 800 ps). The neighbors'
+port registers must be clocked near the same arrival, or the difference
+comes out of the 355 ps budgets.
 
 The pixel input registers and the RGB output registers stand at the core
 edge beside their pins, one register per row, so the wire inside the block
 at either interface is a few microns.
 
-The port timing of the func views of release 1.6 (1.125 GHz grade, run
-release-7), which hold no OCV derate, is below in ps. For inputs the two
+The port timing of the func views of the 1.125 GHz grade (run release-8),
+which hold no OCV derate, is below in ps. For inputs the two
 figures of a corner are the largest setup and hold times at the pin
 against the edge at the clock pin, and for outputs the largest and smallest
 clock-to-output delay. The last two columns are the worst port slack
@@ -393,22 +404,22 @@ through the netlist, setup at SS and hold at FF. The mbist views are equal.
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     13.2   46.2  -11.4 44.3  +296.3   +30.6
-``rgb_*``                                            ``clk``     293.8  265.3 167.8 154.4 +376.9   +46.5
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 37.4   -4.2  15.5  6.9   +1,863.8 +12.9
-``reg_ack``, ``reg_rdata``                           ``reg_clk`` 201.9  169.0 109.1 94.1  +1,823.5 +49.5
-``reg_rst_n``                                        ``reg_clk`` -5.6   none  -6.6  none  +1,875.0 none
-``rst_n``                                            ``clk``     -107.0 none  -67.9 none  +643.3   none
-``scan_in[10:0]``                                    ``clk``     none   76.7  none  55.6  none     +20.0
-``scan_in[11]``                                      ``reg_clk`` none   -11.6 none  -4.2  none     +23.5
-``mbist_done``, ``mbist_fail``                       ``reg_clk`` 239.9  217.4 132.1 125.2 +1,283.4 +79.0
+``pix_*``                                            ``clk``     -36.3  73.2  -34.6 58.1  +340.6   +21.7
+``rgb_*``                                            ``clk``     298.6  269.6 168.4 154.2 +379.4   +42.2
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 32.3   7.0   13.4  12.0  +1,866.2 +10.0
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 206.4  173.1 110.8 94.9  +1,821.2 +48.6
+``reg_rst_n``                                        ``reg_clk`` -8.6   none  -7.7  none  +1,873.9 none
+``rst_n``                                            ``clk``     -112.7 none  -72.0 none  +635.7   none
+``scan_in[10:0]``                                    ``clk``     none   92.0  none  63.1  none     +16.8
+``scan_in[11]``                                      ``reg_clk`` none   12.3  none  8.7   none     +13.3
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 287.9  257.5 155.0 142.3 +1,236.0 +93.5
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
 In func ``test_mode``, ``scan_en`` and ``scan_out`` are constant and have no
 arc. The scan inputs have hold arcs alone, because their setup is judged in
 shift, and the resets have setup arcs alone, from their ``set_max_delay``
 bound. The shift views add setup arcs on ``test_mode``, ``scan_en`` and the
-scan inputs, and clock-to-output arcs on the scan outputs (at most 392.7 ps
+scan inputs, and clock-to-output arcs on the scan outputs (at most 373.8 ps
 at SS).
 
 The 1.25 GHz grade
@@ -418,58 +429,31 @@ The 1.25 GHz grade has the same ports, pins, budgets outside the block and
 modes. With ``clk`` at 800 ps the time inside the block on the pixel and
 RGB ports is 418 ps (800 ps less the 355 ps budget and the 27 ps setup
 uncertainty), against 507 ps in the 1.125 GHz grade; the register, test
-and BIST figures are unchanged. Its figures below are from run closure-4
-(release 1.3, with spare cells) and the read-back of its views.
+and BIST figures are unchanged. Its clock arrivals are in section Pins,
+and a chip that carries both grades must balance each grade's neighbors to
+its own arrival.
 
-The mean arrival of the block's clocks at its port registers:
-
-=========== ============= ============= =============
-clock       SS (ps)       TT (ps)       FF (ps)
-=========== ============= ============= =============
-``clk``     186.1         137.8         111.1
-``reg_clk`` 65.5          48.7          39.3
-=========== ============= ============= =============
-
-The port registers of ``clk`` lie within 5.2 ps of the mean at every corner,
-against the 40 ps allowed (5% of 800 ps).
-A chip that carries both grades must balance each grade's neighbors to its
-own arrival.
-
-Port timing of the func views of release 1.6 (run release-7), in ps, with
-the same columns as above (the mbist views are equal):
+Port timing of its func views (run release-8) is below in ps, with the
+same columns as in section Pins. The mbist views are equal.
 
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 ports                                                clock       SS     SS    FF    FF    slack SS hold FF
 ==================================================== =========== ====== ===== ===== ===== ======== =======
-``pix_*``                                            ``clk``     -2.3   47.9  -16.9 44.3  +217.7   +34.6
-``rgb_*``                                            ``clk``     287.6  263.8 164.2 152.4 +300.6   +41.0
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 46.6   -5.6  20.1  6.1   +1,857.7 +12.0
-``reg_ack``, ``reg_rdata``                           ``reg_clk`` 209.1  168.2 111.4 92.9  +1,812.6 +50.2
-``reg_rst_n``                                        ``reg_clk`` -3.6   none  -5.9  none  +1,879.8 none
-``rst_n``                                            ``clk``     -108.2 none  -70.0 none  +548.2   none
-``scan_in[10:0]``                                    ``clk``     none   81.7  none  56.9  none     +23.1
-``scan_in[11]``                                      ``reg_clk`` none   14.3  none  11.3  none     +7.5
-``mbist_done``, ``mbist_fail``                       ``reg_clk`` 237.7  212.9 130.0 123.2 +1,282.3 +79.0
+``pix_*``                                            ``clk``     2.5    53.9  -17.7 48.2  +193.2   +39.9
+``rgb_*``                                            ``clk``     309.6  281.6 175.7 161.5 +295.4   +39.4
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` 33.2   -1.3  14.2  7.5   +1,865.8 +13.5
+``reg_ack``, ``reg_rdata``                           ``reg_clk`` 207.2  172.9 111.2 94.7  +1,820.1 +49.0
+``reg_rst_n``                                        ``reg_clk`` -8.0   none  -7.4  none  +1,873.6 none
+``rst_n``                                            ``clk``     -117.6 none  -71.2 none  +534.1   none
+``scan_in[10:0]``                                    ``clk``     none   95.5  none  62.6  none     +27.1
+``scan_in[11]``                                      ``reg_clk`` none   14.4  none  10.7  none     +10.9
+``mbist_done``, ``mbist_fail``                       ``reg_clk`` 244.3  218.7 137.9 128.6 +1,281.1 +81.2
 ==================================================== =========== ====== ===== ===== ===== ======== =======
 
-Block slack, in ps:
-
-====== ====== ============== ============= ============== =============
-mode   corner sign-off       sign-off      read-back      read-back
-              setup          hold          setup          hold
-====== ====== ============== ============= ============== =============
-func   SS     +26.7          +23.5         +24.0          +20.0
-func   FF     +315.7         +8.2          +312.6         +7.5
-mbist  SS     +26.7          +23.5         +24.0          +20.0
-mbist  FF     +315.7         +8.2          +312.6         +7.5
-shift  SS     +1,886.8       +23.5         +1,884.1       +20.0
-shift  FF     +2,082.0       +8.2          +2,082.9       +7.5
-====== ====== ============== ============= ============== =============
-
-The scan outputs' clock-to-output in the shift views is at most 542.4 ps at
-SS. The SRAM paths of this grade keep less margin for the SRAMs' own SS
-behavior than those of the 1.125 GHz grade (Specification, section The
-1.25 GHz grade).
+Its block slack is in section Modes and constraints. The scan outputs'
+clock-to-output in the shift views is at most 413.2 ps at SS. The SRAM
+paths of this grade keep less margin for the SRAMs' own SS behavior than
+those of the 1.125 GHz grade (Specification, section The 1.25 GHz grade).
 
 Clocks and resets
 -----------------
@@ -486,8 +470,7 @@ between instances, so the three instances can share one ``clk`` or take one
 each. Both resets are active low, may change at any time, and are
 synchronized inside, so both clocks must run during either reset. The
 minimum lengths are given in the Interface specification (section Resets):
-8 ``clk`` cycles for ``rst_n`` in revision 2 (24 in revision 1, section
-Revisions) and 4 ``reg_clk`` cycles for ``reg_rst_n``.
+8 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``.
 ``rst_n`` enters on the south edge, ``reg_rst_n`` on the north edge.
 
 Modes and constraints
@@ -510,21 +493,28 @@ every arc would carry the driver's delay at the clock port (about 25 ps in
 ASAP7). The mbist constraints differ from func only inside the block, so the
 two modes have equal port figures.
 
-The block slack in closure-4 (1.125 GHz grade) is below, in ps. The read-back uses the SPEF of
-the hand-off and sign-off its own extraction, which explains the few ps
-between them.
+The block slack of each level in run release-8 is below, in ps. The
+read-back uses the SPEF of the hand-off and sign-off its own extraction,
+which explains the few ps between them. The mbist figures equal the func
+figures at every level.
 
-====== ====== ============== ============= ============== =============
-mode   corner sign-off       sign-off      read-back      read-back
-              setup          hold          setup          hold
-====== ====== ============== ============= ============== =============
-func   SS     +42.4          +25.1         +36.0          +24.6
-func   FF     +389.4         +8.8          +387.0         +9.0
-mbist  SS     +42.4          +25.1         +36.0          +24.6
-mbist  FF     +389.4         +8.8          +387.0         +9.0
-shift  SS     +1,836.7       +25.1         +1,838.6       +24.6
-shift  FF     +2,104.6       +8.8          +2,108.1       +9.0
-====== ====== ============== ============= ============== =============
+========== ====== ====== ============== ============= ============== =============
+level      mode   corner sign-off       sign-off      read-back      read-back
+                         setup          hold          setup          hold
+========== ====== ====== ============== ============= ============== =============
+1.125 GHz  func   SS     +26.4          +24.4         +22.9          +23.6
+1.125 GHz  func   FF     +405.2         +8.0          +402.8         +8.0
+1.125 GHz  shift  SS     +1,936.9       +24.4         +1,932.7       +23.6
+1.125 GHz  shift  FF     +2,151.8       +8.0          +2,149.2       +8.0
+1.25 GHz   func   SS     +35.6          +16.6         +31.0          +16.9
+1.25 GHz   func   FF     +311.2         +7.2          +301.9         +7.4
+1.25 GHz   shift  SS     +1,825.6       +16.6         +1,814.2       +16.9
+1.25 GHz   shift  FF     +2,103.2       +7.2          +2,095.9       +7.4
+compact    func   SS     +30.7          +24.4         +25.6          +24.3
+compact    func   FF     +401.9         +7.2          +395.1         +7.3
+compact    shift  SS     +1,895.7       +24.4         +1,878.3       +24.3
+compact    shift  FF     +2,135.7       +7.2          +2,120.0       +7.3
+========== ====== ====== ============== ============= ============== =============
 
 Shift constraints and the clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,10 +554,9 @@ Test pins
 - Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains do not mix
   clocks, so there are no lockup latches.
 - Every ASAP7 scan flop has only a QN output and inverts the chain, so a
-  chain of odd length delivers its bits complemented. In run closure-4
-  chains 0 to 9 of the 1.25 GHz grade are odd and invert, and no chain of
-  the 1.125 GHz grade does. ``scan_order.txt`` gives the complement at
-  every flop.
+  chain of odd length delivers its bits complemented. In run release-8
+  chains 0 to 9 of both grades are odd and invert, and no chain of the
+  derivative does. ``scan_order.txt`` gives the complement at every flop.
 - The chains hold the spare flops of their clock (section Spare cells).
 - Each instance brings 12 chains, 36 in all. Chains of different instances
   should only be joined where they share a clock, or a lockup latch is
@@ -575,16 +564,17 @@ Test pins
 - The macros are not in the chains. They are tested by the BIST.
 
 ===== =========== ================== ================== ======================================
-chain clock       flops, 1.125 GHz   flops, 1.25 GHz    where the flops lie (Floorplan note)
+chain clock       flops, both grades flops, compact     where the flops lie (Floorplan note)
 ===== =========== ================== ================== ======================================
-0-9   ``clk``     878 each, no       879 each, inverts  raw store to second pass, west to east
-10    ``clk``     876, no            870, no            mostly the second pass
+0-9   ``clk``     879 each, inverts  878 each, no       raw store to second pass, west to east
+10    ``clk``     870, no            874, no            mostly the second pass
 11    ``reg_clk`` 260, no            260, no            register block
 ===== =========== ================== ================== ======================================
 
-The counts are those of run closure-4 and include the spare flops (106 and
-110 on ``clk``, 8 on ``reg_clk``); the design's own flops are 9,550 on
-``clk`` and 252 on ``reg_clk`` in both grades.
+The counts are those of run release-8 and include the spare flops (104 on
+``clk`` in each grade and 98 in the derivative, 8 on ``reg_clk``). The
+design's own flops are 9,556 on ``clk`` and 252 on ``reg_clk`` at every
+level.
 
 A write of START to BIST_CONTROL runs March C- on all 16 macros at once.
 ``mbist_done`` and ``mbist_fail`` are the DONE and FAIL bits of BIST_STATUS,
@@ -614,8 +604,19 @@ logic. The clusters are spread over every standard-cell region (the west
 strip, the band between the raw store's macro rows, the channels between
 the macros, the first pass and the second pass), so that every register has
 a spare of each kind nearby. The specification (section Spare cells) gives
-the rule and the distance. The two grades are separate layouts, so each has
-its own clusters and its own map.
+the rule and the distance. The three levels are separate layouts, so each
+has its own clusters and its own map. In run release-8:
+
+=========== ======== ====== ========================== ======================
+level       clusters spares spare flops, clk / reg_clk farthest register (um)
+=========== ======== ====== ========================== ======================
+1.125 GHz   52       892    104 / 8                    25.1
+1.25 GHz    52       892    104 / 8                    24.9
+compact     49       841    98 / 8                     25.7
+=========== ======== ====== ========================== ======================
+
+The last column is the largest distance from a register to the nearest
+spare of any one kind.
 
 ========== ======================= ==================================================
 kind       cell                    note
@@ -679,40 +680,56 @@ x, y         placement point of the cell in um from the block's lower-left
              corner (the lower-left corner of the placed cell, as in DEF)
 orient       DEF orientation of the cell (N or FS, by row)
 tie_net      the cluster's tie net
-use          revision 2 only: what a spare in use now does (the RTL register
-             of a flop, the map instance or mended register of a gate), ``-``
-             for a free spare
 ============ ==================================================================
+
+A level made by a metal-only ECO adds a column ``use``, which gives what a
+spare in use does (the RTL register of a flop, the map instance or mended
+register of a gate) and ``-`` for a free spare. No spare is in use at any
+level of revision 3, so no map of this release has that column.
 
 The map is written from the final database with the other views. ``make
 handoff`` stops if a spare has a kind or a cell other than planned, a tied
-pin off its cluster's tie net (a spare in use excepted), or a spare flop on
-no chain. In revision 2 a spare in use must have a pin off its tie net, and
+pin off its cluster's tie net, or a spare flop on no chain. At an ECO level
+a spare in use is excepted and must have a pin off its tie net instead, and
 the read-back counts the spares in use and free by kind. The read-back
 holds the map to the delivered netlist and scan order. Every spare instance
 of ``demosaic.v`` must be in the map with the same cell and every map line
 in the netlist, a spare gate must connect to nothing but its tie net, and
 every spare flop must have the chain and position of ``scan_order.txt``. The
-number of clusters and of spares of each kind in a grade is taken from its
+number of clusters and of spares of each kind in a level is taken from its
 map, and the read-back prints the count of each kind.
 
 Power and IR drop
 -----------------
 
 The block has one supply domain and no power switch. ``VDD`` and ``VSS`` are
-its M9 straps (Floorplan note, section Power grid). In closure-4 one
-instance of the 1.125 GHz grade draws 105.3 mW at TT in the sustained
-workload (315.8 mW for three), of which 76.7 mW is the macros', and one of
-the 1.25 GHz grade 115.1 mW at 800 ps (82.1 mW the macros').
+its M9 straps (Floorplan note, section Power grid). In the sustained
+workload at TT (run release-8) one instance draws:
+
+=========== ========== ============= =============
+level       ``clk``    block (mW)    macros (mW)
+=========== ========== ============= =============
+1.125 GHz   889 ps     105.3         76.8
+1.25 GHz    800 ps     114.2         82.1
+compact     889 ps     105.4         76.8
+=========== ========== ============= =============
+
+Three instances of the 1.125 GHz grade draw 316.0 mW.
 
 The 2% static drop per rail covers the block and the chip together, because
-their drops add. The block's share is still to be agreed. In closure-4 the
-1.125 GHz block alone uses 1.39% on VDD and 1.47% on VSS (10.3 mV of the
-0.70 V of that analysis) with ideal supplies at its M9 pins, and the
-1.25 GHz block 1.53% and 1.63% (11.4 mV). If the block keeps that
-share, the chip grid may drop 0.53% (3.7 mV) up to the M9 pins of each
-instance, or 0.37% (2.6 mV) for the 1.25 GHz grade. A smaller block share would need a denser block grid and a new
-layout.
+their drops add. The block's share is still to be agreed. The block alone,
+with ideal supplies at its M9 pins, drops by the figures below (of the
+0.70 V of that analysis, run release-8). If the block keeps that share, the
+chip grid may drop the rest up to the M9 pins of each instance. A smaller
+block share would need a denser block grid and a new layout.
+
+=========== ========== ========== ================= =======================
+level       ``VDD``    ``VSS``    worse rail (mV)   left to the chip
+=========== ========== ========== ================= =======================
+1.125 GHz   1.39%      1.47%      10.3              0.53% (3.7 mV)
+1.25 GHz    1.50%      1.59%      11.2              0.41% (2.8 mV)
+compact     1.33%      1.51%      10.6              0.49% (3.4 mV)
+=========== ========== ========== ================= =======================
 
 Estimates
 ---------
@@ -736,11 +753,13 @@ not verify, and the margins and limits that we know of.
   (section Read-back), not to a flat run of the block inside a chip. They
   leave out exceptions given with ``-to`` or ``-through``, which the
   constraints use only between the block's own registers.
-- One arc of the derivative's shift view at SS, the smallest
-  clock-to-output delay of ``scan_out[8]``, reads 2.11 ps above the netlist,
-  over the 2 ps bar, because the netlist timer merges the slews at the scan
-  output gate (section Read-back). It is listed with its cause, and the
-  read-back fails if it grows past 2.15 ps.
+- Seventeen arcs of the shift views miss the read-back's bars, by up to
+  0.58 ps: the derivative's ``scan_en`` arcs at SS and FF, where the view
+  lumps a resistive port net into the pin, and the smallest clock-to-output
+  delay of ``scan_out[9]`` in the 1.25 GHz grade at SS, where the netlist
+  timer merges the slews at the scan output gate (section Read-back). Each
+  is listed with its cause, and the read-back fails if one grows past its
+  limit.
 - The timing views hold no OCV derate. The chip must apply its own to the
   block's arcs (section Views).
 - The reference pins of the port delays in the SDC are chosen at SS.
@@ -775,19 +794,19 @@ not verify, and the margins and limits that we know of.
   SRAMs' real SS behavior, which no view here models (Specification,
   section The 1.25 GHz grade). The share of the 2% drop left to this block
   in the chip is not agreed yet.
-- Hold at FF is +8.8 ps in the 1.125 GHz grade, +8.2 ps in the 1.25 GHz
-  grade and +8.7 ps in the compact derivative, under the 10 ps that the
-  hold repair aims at.
-- With the spares the SLVT share rose from 4.7% to 8.5% and from 15.8% to
-  18.2% (limit 35%), because the repair took other sizing choices on the
-  changed placement. The flow was not changed to win it back (run
-  closure-4).
+- Hold at FF is +8.0 ps in the 1.125 GHz grade, +7.2 ps in the 1.25 GHz
+  grade and +7.2 ps in the compact derivative (run release-8), under the
+  10 ps that the hold repair aims at.
+- The SLVT share is 2.8% in the 1.125 GHz grade, 12.1% in the 1.25 GHz
+  grade and 3.1% in the derivative (limit 35%, run release-8). It follows
+  the repair's sizing choices on each placement. The flow does not steer
+  it, and the floorplan check holds it to the limit.
 - The sign-off runs the bench at 889 ps for both grades, because the design
   description names that period. For the 1.25 GHz grade the own check
   ``bench-grade`` runs all 12 bench runs again at 800 ps, in RTL simulation,
-  and its power runs the workload at 800 ps. In revision 1 its core reset
-  minimum of 24 cycles holds at 800 ps with no margin, and revision 2 keeps
-  a margin of 3 cycles (Interface specification, section Resets).
+  and its power runs the workload at 800 ps. The core reset minimum of 8
+  cycles keeps a margin of 3 cycles at 800 ps (Interface specification,
+  section Resets).
 - The reset-path slack of the run records comes from our own timer session
   with the sign-off's SS extraction but without its 5% OCV derate. The
   sign-off's slack check covers those paths with the derate.
@@ -797,22 +816,16 @@ not verify, and the margins and limits that we know of.
   Core reset alone, and row S8 of the design review).
 - The order of a W1C write and a new event on the same ``reg_clk`` edge is
   not visible at the ports, so a W1C that beats the event is not caught.
-- The revision 2 bench's R15 COMMIT case allows up to 8 ``reg_clk`` edges
+- The bench's R15 COMMIT case allows up to 8 ``reg_clk`` edges
   for the acknowledge, because a COMMIT may wait for the previous set, and
   proves the outcome by the first frame's set.
-- Two mutants survive, within the limits, on both revisions. Both were
-  shown equivalent in function by co-simulation against the RTL of each
-  revision (Verification note, section Mutants). The co-simulation holds
+- Two mutants survive, within the limits, at every level. Both were shown
+  equivalent in function by co-simulation against revision 3's RTL
+  (Verification note, section Mutants). The co-simulation holds
   ``test_mode`` at 0 and runs one seed.
-- After ECO 1 the spares near the ``rst_n`` synchronizer are partly used.
-  The farthest register from a free spare NOR2 or AOI21 is 46.7 um in the
-  1.125 GHz grade, over the 30 um of the spare plan, which the floorplan
-  check reports without judging at an ECO level.
 - The spare plan's bound is measured from every register, not from every
   gate, and the spare flops' shift paths are covered by the scan shift
   simulation only. A spare flop's capture of its tied D is not simulated.
-- The ECO stage's cell-count guard was seen to fail on a hand-added cell,
-  but the sign-off's frozen check was not given a bad layout.
 - No setting of the derivative moves the M8 mesh off a raw macro row, so
   its stop on such a row was seen failing only through a fault input that
   shifts the mesh's offset inside the power grid stage (run release-7).
@@ -822,11 +835,6 @@ not verify, and the margins and limits that we know of.
   own analysis at one input activity, read only against the same run on
   the base. The figure against the 2% limit is the sign-off's on the routed
   layout.
-- The record run of release 1.5 signed off the derivative alone, in a
-  checkout with no locked limits beside it, so its lock check was not
-  applicable there. The four released levels' records stand from run
-  release-5, and the release run, which compared the lock, compared their
-  byte-equal layouts with those records.
 - Chain 6's pins in the derivative lie 22 um east of its median, beside
   color-difference column A, to keep the base's pin order, so its end
   wires are longer than the other chains'.
