@@ -2,15 +2,14 @@ Floorplan note
 ==============
 
 The block is laid out west to east along its data flow, with the register
-port on the north edge and the test pins on the south edge. Both grades and
-both revisions share this floorplan, which the specification (section
-Floorplan) derives.
+port on the north edge and the test pins on the south edge. Both grades
+share this floorplan, which the specification (section Floorplan) derives.
 
-.. image:: ../runs/release-6-eco1.png
+.. image:: ../runs/release-8-demosaic.png
    :width: 60%
 
-The routed revision 2 of the 1.125 GHz grade (``demosaic_eco1``, run
-release-6, picture by ``make final-picture``).
+The routed 1.125 GHz grade (``demosaic``, run release-8, picture by ``make
+final-picture``).
 
 Outline and macros
 ------------------
@@ -62,31 +61,29 @@ Power grid
 - M8 and M9 of 1.6 um at 21.6 um, 7 M8 pairs and 13 M9 straps per net,
   which are the supply pins
 
-In revision 2 of the 1.125 GHz grade the static drop is 1.386% on ``VDD``
-and 1.474% on ``VSS``, worst at raw bank 0's 256x32 (run release-6). In the
-1.25 GHz grade the worse rail drops 1.628% in revision 2 (run release-5),
-and the rails 1.53% and 1.63% in revision 1 (run closure-4). The limit is 2%
-per rail, and these figures are estimates.
+The static drop is 1.385% on ``VDD`` and 1.474% on ``VSS`` in the
+1.125 GHz grade and 1.498% and 1.593% in the 1.25 GHz grade, worst at the
+256x32 macros of raw banks 0 and 1 (run release-8). The limit is 2% per
+rail, and these figures are estimates.
 
 Clocks and scan chains
 ----------------------
 
-``clk`` enters at the south middle and drives one tree from a root buffer
-at (143.4, 40.5), with a buffer for each macro clock pin (run closure-2).
-``reg_clk`` enters on the north edge and drives a tree below the register
-block.
+``clk`` enters at the south middle and drives one tree from a root buffer,
+with a buffer for each macro clock pin. The root buffer is placed at
+(141.4, 48.6) in the 1.125 GHz grade and at (142.0, 26.2) in the 1.25 GHz
+grade (run release-8). ``reg_clk`` enters on the north edge and drives a
+tree below the register block.
 
-Chains 0 to 10 take the ``clk`` flops west to east, with 1 and 2 in the raw
-store, 4 and 5 in the first pass and 8 in the color-difference store (run
-closure-2). Chain 11 holds the ``reg_clk`` flops. The chains hold 878 flops
-(0 to 9), 876 and 260 at 1.125 GHz (run release-6) and 879, 870 and 260 at
-1.25 GHz (run closure-4).
+Chains 0 to 10 take the ``clk`` flops west to east. By the median of their
+flops, chains 0 to 2 lie in the raw store, 3 to 6 in the first pass, 7 to 9
+in the color-difference store and 10 in the second pass. Chain 11 holds the
+``reg_clk`` flops. At both grades the chains hold 879 flops (0 to 9), 870
+and 260 (run release-8).
 
 Spare cells
 -----------
 
 Clusters of 16 spares and a tie cell cover all six regions and are denser
-over the control logic. The 1.125 GHz grade has 53 clusters (909 cells) and
-the 1.25 GHz grade 55 (943). Every register lies within 25.5 um of a spare
-of each kind (run closure-4). Revision 2 uses 19 spares, so a register can
-lie 47.6 um from a free one (run release-6).
+over the control logic. Each grade has 52 clusters (892 cells), and every
+register lies within 25.1 um of a spare of each kind (run release-8).

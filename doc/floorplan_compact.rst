@@ -1,16 +1,16 @@
 Compact floorplan note
 ======================
 
-The compact derivative (``demosaic_compact``) is revision 2 of the
+The compact derivative (``demosaic_compact``) is revision 3 of the
 1.125 GHz grade on a die 12% smaller. It keeps the base's data flow from
 west to east, its pin sides, layers and order, and its macro order and
 orientation, and drops the west strip. The specification (section Compact
 derivative) derives its outline, regions, pins and grid.
 
-.. image:: ../runs/release-6-compact.png
+.. image:: ../runs/release-8-compact.png
    :width: 60%
 
-The routed layout (run release-6).
+The routed layout (run release-8).
 
 Outline and macros
 ------------------
@@ -68,25 +68,25 @@ Power grid
 
 The M8 pairs are centred on the core's height, with the ``VSS`` straps at
 y = 10.85 + 21.6k um (k = 0 to 5) and the ``VDD`` straps 2.6 um above, so
-each raw macro row has two pairs over it. The static drop is 1.342% on
-``VDD`` and 1.376% on ``VSS``, worst at a clock buffer at (216.81, 92.07)
-in the color-difference store (run release-6). The limit is 2% per rail,
-and these figures are estimates.
+each raw macro row has two pairs over it. The static drop is 1.332% on
+``VDD`` and 1.508% on ``VSS``, worst at clock buffers at (130.63, 81.27) in
+the first pass and at (216.65, 64.26) in the color-difference store (run
+release-8). The limit is 2% per rail, and these figures are estimates.
 
 Clocks and scan chains
 ----------------------
 
 ``clk`` enters on the south edge and ``reg_clk`` on the north edge
 (x 112.332), each driving one tree as in the base. The ``clk`` insertion
-delay is 92.2 to 214.6 ps in the flow's report and the sign-off skew
-25.0 ps (run release-6).
+delay is 95.3 to 246.5 ps in the flow's report and the sign-off skew
+49.1 ps (run release-8).
 
 Chains 0 to 10 take the ``clk`` flops west to east and chain 11 the
-``reg_clk`` flops. They hold 878 flops (0 to 9), 872 and 260 (run
-release-6).
+``reg_clk`` flops. They hold 878 flops (0 to 9), 874 and 260 (run
+release-8).
 
 Spare cells
 -----------
 
-The five regions hold 48 clusters (824 cells), and every register lies
-within 25.9 um of a free spare of each kind (run release-6).
+The five regions hold 49 clusters (841 cells), and every register lies
+within 25.7 um of a spare of each kind (run release-8).
