@@ -760,6 +760,14 @@ not verify, and the margins and limits that we know of.
   timer merges the slews at the scan output gate (section Read-back). Each
   is listed with its cause, and the read-back fails if one grows past its
   limit.
+- The derivative's ``scan_en`` port net runs 9.4 fF of wire to the two hold
+  buffers on it, which causes its 16 listed arcs. A port buffer beside the
+  pin would shorten that net and was not tried.
+- The fault inputs of the read-back (pin under the obstruction, swapped
+  scan flops and status bits, the fast view at the slow corner, a raised
+  table) ran on the layouts of release 1.6 (run release-7) and were not run
+  again on revision 3's. The list of arcs failed on revision 3's own
+  figures before its entries were renewed (run rev3-1).
 - The timing views hold no OCV derate. The chip must apply its own to the
   block's arcs (section Views).
 - The reference pins of the port delays in the SDC are chosen at SS.
