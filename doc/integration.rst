@@ -249,7 +249,8 @@ level                  LEF          pins reached violations overflow wire in out
 ====================== ============ ============ ========== ======== ===============
 
 The trial failed as it should on a copy of the LEF with ``pix_data[0]``
-moved 2 um into the outline, under the obstruction (run release-7). The
+moved 2 um into the outline, under the obstruction, on the 1.125 GHz
+grade's views of revision 3 (and of release 1.6 in run release-7). The
 global router overflowed there, and the detailed router left one short on
 M6 with its wire running 2 um into the block.
 
@@ -269,7 +270,8 @@ flag six register stages back from ``reg_rdata`` and its macro at the
 eighth, and ``mbist_fail`` reaches all 16 macros through 7 stages. The check
 failed on a scan order with the flops at positions 10 and 11 of chain 3
 swapped, and on a status map with bits 16 and 17 (the two macros of raw bank
-0) swapped (run release-7).
+0) swapped, on the 1.125 GHz grade's views of revision 3 and of release 1.6
+(run release-7).
 
 The worst difference between view and netlist, in ps, at the SDC's drivers
 and loads and at the weak point (the func and mbist views are equal). The
@@ -311,9 +313,10 @@ up to 1.84, 2.19 and 1.87 ps above the netlist at SS in the 1.125 GHz
 grade, the 1.25 GHz grade and the derivative.
 
 The check failed on a copy of the views with the func fast view in place of
-the func slow one (127 ps worst, 1,003 misses) and on one with one setup
-table of ``pix_data[0]`` raised by 5 ps (4.33 ps at the SDC's point, 4.44 ps
-at the weak one), both in run release-7. On the views of release 1.5,
+the func slow one (134 ps worst, 1,034 misses on the 1.125 GHz grade's views
+of revision 3, and 127 ps and 1,003 misses on release 1.6's in run
+release-7) and on one with one setup table of ``pix_data[0]`` raised by 5 ps
+(4.33 ps at the SDC's point, 4.44 ps at the weak one, run release-7). On the views of release 1.5,
 written with the derate, it found 456 misses in the func view at SS, such
 as 16.9 ps on the hold figure of ``pix_data[0]``, which is how the derate
 was found.
@@ -764,9 +767,10 @@ not verify, and the margins and limits that we know of.
   buffers on it, which causes its 16 listed arcs. A port buffer beside the
   pin would shorten that net and was not tried.
 - The fault inputs of the read-back (pin under the obstruction, swapped
-  scan flops and status bits, the fast view at the slow corner, a raised
-  table) ran on the layouts of release 1.6 (run release-7) and were not run
-  again on revision 3's. The list of arcs failed on revision 3's own
+  scan flops and status bits, the fast view at the slow corner) ran on the
+  1.125 GHz grade's views of revision 3 in a working build of the same
+  layout, not in the release checkout, and the raised table only on release
+  1.6's views (run release-7). The list of arcs failed on revision 3's own
   figures before its entries were renewed (run rev3-1).
 - The timing views hold no OCV derate. The chip must apply its own to the
   block's arcs (section Views).
