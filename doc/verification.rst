@@ -290,23 +290,23 @@ the middle of every ``clk`` and ``reg_clk`` cycle. A survivor passes with no
 difference and the control (the same compare inverted on bank 1) must show
 at least one. Each run took 100 million ``clk`` cycles, ten times revision
 1's count, because all three side by side on four cores took under 2.5
-minutes:
+minutes. On revision 3's RTL (run release-8):
 
 =========================== ===================================== =========== ============================
 mutant                      change                                differences inside the copies
 =========================== ===================================== =========== ============================
 survivor 2                  ``read_bank[1]`` inverted in bank 3's 0           bank 3's capture registers
-(``read_bank3``)            read compare                                      differ in 44,250,478 cycles
+(``read_bank3``)            read compare                                      differ in 44,249,718 cycles
 survivor 99                 held reset stuck inactive at raw bank 0           ``en_q`` differs in 54
 (``collar_enable_reset``)   0's collar ``en_q``                               cycles
-control (``read_bank1``)    the same inversion in bank 1's        47,127,556
+control (``read_bank1``)    the same inversion in bank 1's        47,125,338
                             compare
 =========================== ===================================== =========== ============================
 
 The stimulus held 13,189 frames (2,609 with a framing fault, with every
 value of W mod 8 about equally often), 154,683 register accesses (4,293
 COMMITs, 4,343 FLUSHes, 439 STARTs), 175 core resets (53 inside a BIST run)
-and 130 register resets. The original sent 42,000,407 RGB pixels and
+and 130 register resets. The original sent 41,998,391 RGB pixels and
 finished 361 BIST runs, and after power-up none of its outputs was unknown
 but ``reg_rdata`` before the first read. The stimulus holds ``test_mode`` at
 0 and runs one seed.
