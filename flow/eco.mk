@@ -2,7 +2,8 @@
 # An ECO level's layout is its base grade's routed database with the
 # revision's changed logic put onto spare cells (scripts/eco_patch.py) and
 # the touched nets routed again (flow/eco.tcl). The base is made first, by
-# its own rules, and is never changed here.
+# its own rules, and is never changed here. No level sets ECO since every
+# level is laid out from revision 3; ECO 1 runs at commit 7b01b95.
 ifneq ($(ECO),)
 include eco/$(ECO)/eco.mk
 

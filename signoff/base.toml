@@ -1,3 +1,4 @@
+# Outside the build since revision 3 is laid out at every level; it runs at commit 7b01b95.
 # Revision 1, the base grades: the description and RTL of the repository and
 # the layout that the flow builds.
 design = "design.json"

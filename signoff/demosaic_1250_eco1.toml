@@ -1,3 +1,4 @@
+# Outside the build since revision 3 is laid out at every level; it runs at commit 7b01b95.
 # Sign-off of revision 2 of the 1.25 GHz grade (core clock 800 ps): the
 # grade's limits, the configuration that every level shares and that of ECO 1.
 include = ["signoff/demosaic_1250_eco1.limits.toml", "signoff/common.toml", "signoff/eco1.toml"]

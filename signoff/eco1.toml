@@ -1,3 +1,4 @@
+# Outside the build since revision 3 is laid out at every level; it runs at commit 7b01b95.
 # Revision 2 (ECO 1): the patched copy's description and RTL, the synthesis
 # of that RTL, and the layout that the metal-only change makes from the
 # base's routed database.

@@ -1,3 +1,4 @@
+# Outside the build since revision 3 is laid out at every level; it runs at commit 7b01b95.
 # ECO 1: the core reset held by a count beside the rst_n synchronizer, and
 # the ID of revision 2. The new unit's map attaches to the synchronizer's
 # output and takes over the loads of that net, which is the reset tree's root.
