@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 ships revision 3 (ID 0x444D5303) at all three levels, the two
+grades and the compact derivative, each laid out on all layers from revision
+3's RTL. Revision 3 is revision 2 with two faults of frame control mended.
+The outline, pins, pin tables, port budgets, modes, register map and limits
+are those of release 1.6, and every view is new.
+
+The release commit is 2804c7e, and run release-8 signed off all three
+levels. In one clean checkout, ``make layouts`` at commit 05e49e6 built the
+three layouts, sign-off runs with ``--record`` renewed their figures in
+``runs/signoff.csv``, committed as 2804c7e, and ``make signoff
+SIGNOFF_ARGS=--release`` at that commit gave SIGNOFF PASS at all three
+levels with every own check passing, in 5,379 s. ``.ci/run`` passed on
+2804c7e. The commits after it change only documents, run records and
+comments.
+
+What changed, and why:
+
+- A FLUSH whose command reaches frame control in the cycle of a start of
+  frame was lost, so the last four rows of a stream, or the rows before a
+  width change, could stay pending. Revision 3 takes the FLUSH in that cycle
+  when the start of frame is refused, and holds it until the new frame has
+  been received when it is accepted.
+- A pixel in the blanking after a frame's last end of line set no BLANK flag
+  once the frame's FLUSH had been taken. The blank check now stays on until
+  the flush's first slot.
+- The bench of revision 3 sweeps a FLUSH against a start of frame over the
+  ``clk`` edges 1 to 6 after the acknowledge in six ``reg_clk`` phases,
+  accepted and refused, and a pixel 1 to 9 edges after the last end of line
+  while a FLUSH waits. Both runs fail on revision 2's RTL (Verification
+  note).
+- The Interface specification states the arrival of START and FLUSH in
+  ``clk`` edges, the outcome of a FLUSH that meets a start of frame, BLANK
+  as 8 or fewer cycles after an end of line, and eight more points that a
+  reader had to infer. The units notes state the same rules.
+- Every level is a new layout, so the metal-only levels of revision 2 leave
+  the build. Placement keeps the collar selection nets out of its repair
+  until the selection cells stand at their macro pins, because that repair
+  buffered one write enable of the derivative.
+- The timing read-back lists 16 arcs of the derivative's ``scan_en`` and one
+  of the 1.25 GHz grade's ``scan_out[9]``, each with its cause (Integration
+  notes, section Read-back).
+
+For the chip, every view of every level is new. A chip that took revision 2
+takes all of them anew, although the pins and outline are the same.
+
 Release 1.6
 -----------
 

@@ -268,3 +268,13 @@ left empty where the run stopped earlier.
      - 0 router, 0 deck
      - 39,880.5 and 35,006.6 (die)
      - rev3-1
+   * - release-8
+     - 2804c7e
+     - all three levels of revision 3 from a clean checkout (layouts and ``--record`` at 05e49e6); ``--release`` SIGNOFF PASS at all three levels, own checks pass
+     - +26.4 (1.125 GHz)
+     - 0
+     - +7.2 (FF, 1.25 GHz and derivative)
+     - 0
+     - 0 router, 0 deck
+     - 39,880.5 and 35,006.6 (die)
+     - release-8
