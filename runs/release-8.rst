@@ -39,7 +39,8 @@ Final DEFs::
     e3b95d671c3ed2e38f37cb3e8eb5c9731d595b4cf80a3404d1b5381d017e993d  demosaic_compact/flow/final.def
 
 The release run took 5,379 s, two levels at a time. ``.ci/run`` passed
-with an empty HOME on 2804c7e in 605 s, beside it.
+with an empty HOME on 2804c7e in 605 s, beside it, and again on 85765e7,
+which adds only documents, run records and comments, in 530 s.
 
 Figures
 -------
